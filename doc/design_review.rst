@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by readers who had no
+part in it. Each row gives the failing case that was shown, its severity, the
+change that answers it and the bench run (``+test=...``) or flow run that
+covers it. The status of each run is in the run table (runs/).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1. A dry staging buffer stalls the whole lane, its write side too, so
+       the next beat never arrives; a full output buffer stops its own read
+       side. The block deadlocks.
+     - serious
+     - Front end and back end stall separately. The input demux, staging
+       writes, output reads and merge are never stalled.
+     - ``stalls``: input paused and prices_ready low for hundreds of cycles
+       in one run, outputs against the model, rate back at 576 cycles a group
+   * - 2. A stall freezes a table address while the macro keeps reading, so
+       a factor word or a bank word is lost or repeated without a flag.
+     - serious
+     - One registered stall per end closes every clock gate of that end on
+       the same edge, shared-table registers included, and each macro's
+       enable is its request AND NOT the stall.
+     - ``stalls``: a back stall from each of the 9 cycles of a step and a
+       front stall from each of the 8 cycles of a point
+   * - 3. The group count or x0 is written mid-run, the end test never fires
+       or a group mixes parameters; a start with a count of 0 never ends.
+     - serious
+     - While busy, writes other than to STATUS and all table reads are
+       dropped, acknowledged and flagged. A start with a count of 0 is
+       dropped and flagged.
+     - ``registers``
+   * - 4. Point ``k`` needs point ``k-2``'s result before the bank can
+       return it.
+     - minor
+     - A fourth operand source: the previous point's 192-bit word.
+     - ``workload`` (midpoint order at full rate, 576 cycles), ``bypass``
+       (forward and two-back orders)
+   * - 5. One drift read a step cannot give the bucket early and the drift
+       late.
+     - minor
+     - The drift row is read twice a step.
+     - ``random`` (bucket changes every step)
+   * - 6. At two lanes the staging port needs two writes and half a read
+       every two cycles.
+     - minor
+     - Reads take priority, and each lane holds one beat until its writes
+       are done.
+     - ``workload`` at full input rate
+   * - 7. A core reset clears the acknowledge and holding register while the
+       register domain still sees the old acknowledge, so the host gets
+       rdata 0 inside the reset.
+     - serious
+     - Each domain's handshake flops are reset by its own reset only, the
+       rdata holding register has no reset, the core's reset state is
+       synchronized into the register domain, and each outcome is stated in
+       the interface description.
+     - ``reset_core`` and ``reset_reg``: each reset at each reg_clk cycle of
+       a read and of a write
+   * - 8. Behind the synchronizer, normals_ready and prices_valid stay high
+       for up to 2.2 ns after core_rst_n falls, so a beat can be taken as
+       the skid buffer clears.
+     - serious
+     - Ready and valid are gated by the synchronized reset. Every reset
+       window is stated in edges of its clock.
+     - ``reset_core``, ``reset_fabric``: each reset mid-traffic, first access
+       after each reset
+   * - 9. Four reg_clk periods plus a two-flop synchronizer is 60 ns, not
+       50 ns.
+     - minor
+     - core_rst_n and reg_rst_n are at least 60 ns.
+     - ``reset_core``, ``reset_reg``, ``reset_fabric`` at the minimum length
+   * - 10. Via stacks leave about 14 M4 and 15 M6 tracks a micron, so a bus
+       band sized for 528 bits alone leaves the lanes nothing under it.
+     - serious
+     - A band of about 30 um and a core at least about 134 um tall; height
+       wins over utilization.
+     - floorplan check (band height), global route with no overflow
+   * - 11. A per-rail clock-buffer limit passes 1.5% drop plus 1.5% rise,
+       which is 3.75% of supply at 1.25 times power.
+     - serious
+     - The clock-buffer figure is VDD drop plus VSS rise at each core clock
+       buffer, at most 1.6% at sign-off power. Clock buffers get their own
+       via stacks and stay out of the multiplier hot spots.
+     - clock-buffer drop script on sign-off's IR results
+   * - 12. With an ideal clock at the pin, 370 ps of output budget leaves
+       little for insertion delay, and the bus stages stand inside the die.
+     - serious
+     - Sign-off counts port budgets from the tree's mean arrival. The core
+       tree is rooted at the center with under about 250 ps of insertion at
+       SS, and port registers sit within the window of the mean.
+     - sign-off clocks and slack checks on the port paths at SS
+   * - 13. Five lanes cannot be mirrored about a center column.
+     - minor
+     - The middle lane stands just east of the center column, oriented like
+       the eastern lanes.
+     - floorplan check at the chosen LANES
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1. If normals_ready waits for every lane's holder, only one holder is
+       ever in use, and the staging writes of all lanes serialize: a group
+       needs 640 cycles at four lanes instead of 576.
+     - serious
+     - A beat is accepted when the holder of the lane that receives it is
+       free, so writes in different lanes overlap.
+     - ``workload``: the lane_path_cycles figure at full input rate
+   * - S2. A staging read clocked just before a front stall is lost, because
+       the never-stalled write side then uses the same port and the macro's
+       output changes; or, if writes are gated too, the buffer never refills.
+     - serious
+     - Only reads are gated by the stall. Each issued read completes into
+       the wrapper's output register, which loads only after a read, so
+       writes never disturb it.
+     - ``stalls``: input paused at each cycle of a point
+   * - S3. A block width that is not a multiple of the 100 um bump period
+       gives each abutted copy another bump alignment and polarity than the
+       one signed off.
+     - serious
+     - The die is 400 um wide, so every copy in an east-west row sees the
+       same bumps. The block's origin must sit on the bump grid as the
+       integration notes state.
+     - sign-off IR with the bumps at the stated origin
+   * - S4. A register reset during a transfer clears the port while the host
+       keeps reg_req high, so after the reset the write (a start, say) is
+       performed again.
+     - serious
+     - The host drops reg_req when reg_rst_n falls and keeps it low until the
+       window ends. The abandoned transfer may or may not have taken effect
+       and is never repeated.
+     - ``reset_reg``

@@ -1,0 +1,377 @@
+Path stepper specification
+==========================
+
+The path stepper turns a stream of quasi-random normals into correlated
+price paths for a basket of eight assets. ``LANES`` lanes (4 planned, 2 to 5
+accepted) run in lockstep, each on its own path, and share every table read.
+A path has 64 time steps. The block is one flat level, ``path_stepper``, on
+ASAP7, at a 1.35 GHz core clock. Port-level behaviour and the register map are
+in the interface description; this document fixes the function, the number
+formats, the schedule, the resets, the floorplan and the clocking.
+
+Data flow
+---------
+
+Normals enter on the north edge, pass through a lane's staging RAM, bridge,
+path banks, correlation and log-exp units, and leave as FP32 prices on the
+south edge.
+
+A path group is ``LANES`` paths, one a lane. A run is 1 to 65535 groups.
+Within a run, input beat ``j`` (counted from 0 at the start of the run) goes
+to lane ``j mod LANES``, bridge point ``(j div LANES) mod 64`` of group
+``j div (64 LANES)``. The upstream generator must emit that order.
+
+Number formats
+--------------
+
+Every value is two's complement unless stated. ``Qm.n`` has ``n`` fraction
+bits. Rounding is always "add half, then shift right arithmetically" (round
+half up), written ``rnd(v, n) = (v + 2^(n-1)) >>> n``. ``sat(v, w)`` clamps
+``v`` to the signed ``w``-bit range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Format
+     - Notes
+   * - normal ``z``
+     - 16
+     - Q3.12
+     - input, asset ``a`` in bits ``16a+15:16a`` of a beat
+   * - path value ``W``
+     - 24
+     - Q10.13
+     - ``W(0) = 0``; stored in the path banks
+   * - bridge weight ``b``
+     - 16
+     - unsigned Q0.16
+     -
+   * - bridge weight ``c``
+     - 16
+     - unsigned Q4.12
+     -
+   * - increment ``dW``
+     - 25
+     - Q11.13
+     - ``W(s+1) - W(s)``, exact
+   * - factor entry ``L``
+     - 16
+     - Q0.15
+     - volatility-scaled, base-2 units
+   * - correlated step ``X``
+     - 38
+     - Q15.22
+     - ``rnd(sum L dW, 6)``
+   * - drift
+     - 28
+     - Q5.22
+     - per step and asset
+   * - log price ``x``, ``x0``
+     - 32
+     - Q9.22
+     - base 2; price is ``2^x``
+   * - price
+     - 32
+     - IEEE 754 single
+     - positive, no subnormals
+
+Bridge
+------
+
+The weight table gives, for each bridge point ``k`` (0 to 63), a time index
+``t``, a left bracket ``l``, a right bracket ``r`` (all 0 to 64), and ``b``
+and ``c``. Time index 0 always reads as ``W = 0``, so the first point, which
+has no right bracket, is written with ``r = 0`` and ``b = 0``. For each asset
+``a``:
+
+.. code-block:: text
+
+   d = W(r) - W(l)                          25 bits
+   W(t) = sat( W(l) + rnd(b d, 16) + rnd(c z, 11), 24 )
+
+``z`` is asset ``a``'s normal of the beat for point ``k``. The table that the
+project ships is the midpoint-first order: point 0 is ``t = 64``
+(``l = r = 0``, ``b = 0``, ``c = 8``), then level by level, left to right,
+``t = (2i+1) 64 / 2^n`` with brackets ``t -/+ 64 / 2^n``, ``b = 1/2`` and
+``c = sqrt(h/4)`` for bracket span ``h``. Each step has unit variance. Any
+table is accepted whose brackets are 0 or times of earlier points of the
+same table; with other brackets the result is unspecified.
+
+The eight assets are interleaved, one a cycle, so a point takes 8 cycles and
+a group 512. The loop from operand select to bypass is 8 cycles. An operand
+comes from one of four sources: zero (time 0), the result bus (point
+``k-1``), the previous point's 192-bit word held in a register (point
+``k-2``), or the bank (point ``k-3`` or earlier). The eight 24-bit results of
+a point are collected into one 192-bit word (asset ``a`` in bits
+``24a+23:24a``) and written once, to bank address ``t-1``.
+
+Weight row layout (56 bits, low 28 bits in weight table 0, high 28 in table 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 6:0
+     - ``t``
+   * - 13:7
+     - ``l``
+   * - 20:14
+     - ``r``
+   * - 36:21
+     - ``b``
+   * - 52:37
+     - ``c``
+   * - 55:53
+     - reserved, written 0, ignored
+
+Correlation
+-----------
+
+Step ``s`` (0 to 63) reads ``W(s+1)`` from the finished bank and keeps
+``W(s)`` from the step before (``W(0) = 0``). With ``dW(j) = W(s+1)(j) -
+W(s)(j)`` and the lower-triangular factor ``L`` of the step's volatility
+bucket:
+
+.. code-block:: text
+
+   X(a) = rnd( sum over j <= a of L(a,j) dW(j), 6 )
+
+Four multiply-accumulate units (MACs) do the 36 products in 9 cycles, one
+factor word (four 16-bit entries) a cycle. MAC ``m`` owns rows ``7-m`` and
+``m``. Factor word ``k`` (0 to 8) of a bucket holds, in bits
+``16m+15:16m``, ``L(7-m, k)`` for ``k <= 7-m`` and ``L(m, k-8+m)``
+otherwise. A bucket's nine words stand at factor addresses ``9 bucket + k``;
+addresses 126 and 127 are unused. The correlation runs back to back across
+groups, which sets the throughput: 64 x 9 = 576 cycles a group, 576/LANES a
+path (144 cycles at four lanes).
+
+Log-exp and FP32 conversion
+---------------------------
+
+Drift row ``s`` (256 bits) holds ``drift(s, a)`` in bits ``28a+27:28a`` and
+the volatility bucket in bits 227:224; bits 255:228 are ignored. A bucket code
+above 13 is used as 13 and sets the bucket status bit.
+
+.. code-block:: text
+
+   x(-1) = x0(a)
+   x(s)  = sat( x(s-1) + drift(s, a) + X(a), 32 )
+   price(s, a) = exp2(x(s))
+
+``exp2`` is exact to this definition, which the reference model and the RTL
+share. With ``e = (x >>> 22) + 127`` and ``f = x[21:0]``:
+
+- ``e >= 255``: the price is +Inf (``0x7F800000``) and the overflow bit is set.
+- ``e <= 0``: the price is +0 (``0x00000000``) and the underflow bit is set.
+- otherwise the price is ``{0, e[7:0], p2[22:0]}``, with
+
+.. code-block:: text
+
+   T1[i] = round(2^(i/2^8)  2^23)   i = f[21:14], 256 entries
+   T2[i] = round(2^(i/2^16) 2^23)   i = f[13:6],  256 entries
+   T3[i] = round(2^(i/2^22) 2^23)   i = f[5:0],    64 entries
+   p1 = (T1 T2 + 2^22) >> 23
+   p2 = (p1 T3 + 2^22) >> 23
+
+The tables are generated by the reference model and committed with their
+generator. ``p2`` lies in ``[2^23, 2^24)`` for every ``f``, which the
+generator checks. The relative error against ``2^x`` is below 2^-21.
+
+Output
+------
+
+Each lane makes one 256-bit beat a step (asset ``a`` in bits
+``32a+31:32a``). Beats leave group by group, step by step, lanes 0 to
+``LANES-1``. ``prices_path`` is ``(group LANES + lane) mod 2^16`` and
+``prices_step`` is the step.
+
+Memories
+--------
+
+All memories are ASAP7 fakeram7 macros, each behind a wrapper. A wrapper
+registers the macro's output before any logic: the output register loads on
+the clock after a read and holds otherwise, so writes between reads leave it
+unchanged. Each macro's clock is gated off when it is not accessed. A
+wrapper has a hold input; while hold is high nothing in the wrapper changes,
+as if its clock were stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Owner
+     - Word
+   * - staging
+     - fakeram7_128x64
+     - LANES
+     - lane
+     - 4 normals
+   * - path bank
+     - fakeram7_64x256
+     - 2 LANES
+     - lane
+     - one time point, 8 x 24 bits
+   * - weight
+     - fakeram7_64x28
+     - 2
+     - shared
+     - half of a 56-bit bridge row
+   * - factor
+     - fakeram7_128x64
+     - 1
+     - shared
+     - 4 factor entries
+   * - drift
+     - fakeram7_64x256
+     - 1
+     - shared
+     - 8 drifts and a bucket
+
+Staging. A lane's 128 words are a circular buffer of 64 beats (two paths).
+A beat is two writes (normals 0 to 3 in the even word, 4 to 7 in the odd).
+The bridge reads one word every 4 cycles. Reads take priority. Each lane has
+a one-beat holder in front of its RAM, and writes only overwrite words that
+its bridge has read. The input accepts a beat when the holder of the lane
+that receives it is free, so writes in different lanes overlap. Every read
+that is issued completes into the wrapper's output register, which the
+front-end stall does not stop, and writes never disturb it.
+
+Path banks. Bank ``g mod 2`` of each lane takes group ``g``. The bridge
+writes and reads the bank of the group that it builds while the correlation
+reads the other. A bank's pins have their own register stage, so a bank read
+takes 4 edges from the request register to the edge that captures the data.
+
+Shared tables. Each shared table's output register is followed by one
+register a lane, so the broadcast has a full cycle. The drift row is read
+twice a step: early for the bucket, which selects the step's factor words,
+and again for the drift that log-exp adds. While a run is in progress the
+sequencer owns the tables; otherwise the register port does.
+
+Control and stalls
+------------------
+
+A sequencer in the center column keeps the lanes in lockstep. The lanes'
+front end (staging reads, bridge, weight-table reads) and back end
+(correlation, log-exp, factor and drift reads) stall separately, each in every
+lane on the same edge:
+
+- A staging buffer that will not have its next word in time stalls the front
+  end. The correlation goes on with its finished bank.
+- An output buffer past its high-water mark stalls the back end. The bridge
+  then waits for its next bank to be released.
+- The input demux, the staging write side, the output buffers' read side and
+  the output merge are never stalled, so the condition that caused a stall can
+  always clear.
+
+A stall is one register per end in the sequencer, copied by one register into
+each lane and one into the center column; every copy changes on the same
+edge. The copy closes the clock gate of everything in its end, shared-table
+address and output registers included, and each macro's enable is its access
+request AND NOT that stall, so a read in flight is neither repeated nor lost.
+A signal that one end's stopped logic gives to ungated logic or to the other
+end is either a level or qualified with NOT that end's stall.
+
+Bank hand-over: the bridge may start group ``g`` only after the correlation
+has released bank ``g mod 2`` from group ``g-2``; the correlation may start
+group ``g`` only after the bridge has finished it. Each lane's output buffer
+covers the stall latency.
+
+Run control
+-----------
+
+A run starts with a write of start while idle and a group count from 1 to
+65535; it ends when its last beat has left. normals_ready is low outside a
+run and once the run's ``64 LANES groups`` beats are in. While busy, every
+register write except to the status register, and every table read, is
+dropped, acknowledged and flagged, so a run's parameters cannot change under
+it. A start with a group count of 0 is dropped and flagged.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Setup / hold uncertainty
+     - Pin
+   * - core_clk
+     - 740.7 ps (1.35 GHz)
+     - 10 ns
+     - 22 / 8 ps
+     - north
+   * - fabric_clk
+     - 666.6 ps (1.5 GHz)
+     - 10 ns
+     - 20 / 8 ps
+     - west
+   * - reg_clk
+     - 10 ns
+     - 10 ns
+     - 300 / 8 ps
+     - north
+
+The three clocks are mutually asynchronous. Modes are ``func`` and ``shift``
+(scan shift at 100 MHz on all three clock pins). Setup is timed at SS
+(0.63 V, 100 C) with 5% OCV, hold at SS and FF, power and IR at TT. The
+core_clk tree is rooted at the die's center, fed from its north pin, with the
+SRAM clock pins on the register tree. Its insertion delay should stay under
+about 250 ps at SS, and port registers must sit within 30 ps of the tree's
+mean arrival. fabric_clk serves only the two columns of the through bus.
+
+Resets
+------
+
+Each reset pin is asserted asynchronously and brought into its own domain
+through a two-flop synchronizer; all flops use synchronous resets. A domain
+is in reset from the second rising edge of its clock after the pin falls
+(the window's first edge) to the second rising edge after the pin rises (the
+window's last edge). Flops that have a reset take their reset value on every
+edge after the first edge of the window up to and including the last.
+SRAM contents survive every reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+   * - core_rst_n
+     - 60 ns (4 x 10 ns plus 2 x 10 ns, so that the register domain sees it)
+     - Clears the lanes, sequencer, output and registers. normals_ready and
+       prices_valid are low from the first edge of the window.
+   * - reg_rst_n
+     - 60 ns
+     - Clears the register port's own flops. reg_ack is low.
+   * - fabric_rst_n
+     - 8 fabric_clk cycles
+     - Clears the control bits of both bus stages. bus_out_ctrl is zero in
+       the window and until the first beat taken after it arrives. bus_in is
+       ignored in the window. Data bits have no reset.
+
+Register transfers that either reset cuts have the outcomes listed in the
+interface description.
+
+Through bus
+-----------
+
+bus_out equals bus_in delayed by exactly two fabric_clk cycles, bit for bit.
+The bus does not interpret its control bits, so its registers are not clock
+gated.
+
+Test
+----
+
+Full scan with clock gating throughout. Clock gates (ASAP7 ICG) take scan_en
+on their test pin. Chains never mix clock domains: ``scan_in[29:0]`` and
+``scan_out[29:0]`` are core_clk chains, bit 30 the fabric_clk chain, bit 31
+the reg_clk chain, each at most about 1,500 flops. A chain never ends on a
+synchronizer's first stage. The scan ports stand in the RTL with outputs tied
+low, and the chains are stitched after placement.
