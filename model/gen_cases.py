@@ -73,7 +73,7 @@ def changing_buckets(rng):
 # Cases
 
 def case_virus(rng, lanes):
-    groups = 3
+    groups = 6
     weights = model.midpoint_weight_table()
     factor = random_factor(rng, 1 << 13)
     drift = random_drift(rng, Q // 16, changing_buckets(rng))
