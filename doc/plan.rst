@@ -2,8 +2,8 @@ Path stepper specification
 ==========================
 
 The path stepper turns a stream of quasi-random normals into correlated
-price paths for a basket of eight assets. ``LANES`` lanes (4 planned, 2 to 5
-accepted) run in lockstep, each on its own path, and share every table read.
+price paths for a basket of eight assets. ``LANES`` lanes (2 to 5
+accepted, 3 built) run in lockstep, each on its own path, and share every table read.
 A path has 64 time steps. The block is one flat level, ``path_stepper``, on
 ASAP7, at a 1.35 GHz core clock. Port-level behaviour and the register map are
 in the interface description; this document fixes the function, the number
@@ -146,7 +146,7 @@ factor word (four 16-bit entries) a cycle. MAC ``m`` owns rows ``7-m`` and
 otherwise. A bucket's nine words stand at factor addresses ``9 bucket + k``;
 addresses 126 and 127 are unused. The correlation runs back to back across
 groups, which sets the throughput: 64 x 9 = 576 cycles a group, 576/LANES a
-path (144 cycles at four lanes).
+path (192 cycles at the three lanes built).
 
 Log-exp and FP32 conversion
 ---------------------------
@@ -375,3 +375,85 @@ on their test pin. Chains never mix clock domains: ``scan_in[29:0]`` and
 the reg_clk chain, each at most about 1,500 flops. A chain never ends on a
 synchronizer's first stage. The scan ports stand in the RTL with outputs tied
 low, and the chains are stitched after placement.
+
+Floorplan
+---------
+
+The block is a rectangle 400.0 um wide (east-west) and 140.0 um tall, frozen
+at RTL freeze. The core height is set by the SRAM columns and the bus band:
+a 46.8 um path bank on the north edge, another on the south edge, the 30 um
+band of the through bus between them and 10 um of margins make 133.6 um.
+At three lanes synthesis gives 24,076 um2 of cells and SRAM (12,512 um2 of
+it SRAM), which at the 55% starting utilization and 2.5:1 would be a core of
+about 331 x 132 um, so the height rule binds first. The width is then
+rounded up to 400 um, four periods of the 100 um VDD/VSS bump pattern, so
+that every copy in an east-west row of abutted blocks sees the bumps at the
+same positions and polarities as the one signed off. The utilization at the
+floorplan falls to about 45%, which leaves the through bus and the lanes'
+wiring room on the layers that the power grid shares with them.
+
+- Lanes are vertical slices, west to east, mirrored about the center
+  column, which holds the sequencers, registers, output merge and shared
+  tables. With an odd LANES the middle lane stands just east of the center
+  column, oriented like the eastern lanes.
+- In each lane the staging RAM and bank 0 stand on the north edge and bank 1
+  on the south edge, flush with the edge, on the side of the slice away from
+  the center. Their pins (one vertical edge, M4) face the lane's logic, so
+  the western lanes' SRAMs are mirrored.
+- The weight tables stand on the north edge at the center, the factor and
+  drift tables on the south edge either side of the prices pins.
+- The through bus runs in a horizontal band about 30 um tall across the
+  middle of the core, on M4 and M6. No SRAM stands in the band. Its stage-1
+  flops stand in a column at one third of the width and its stage-2 flops at
+  two thirds, so each of the three wire segments is about 133 um long.
+- Pins: normals and the register port at the north center, prices at the
+  south center, the bus on M4 and M6 at west and east with bit ``i`` at the
+  same height on both edges, other north and south pins on M5. core_clk and
+  reg_clk enter at the north, fabric_clk at the west.
+- Signals route on M1 to M7. M8 and M9 carry power only.
+
+Budgets
+-------
+
+Port budgets count from the mean clock arrival at the port registers, so
+the tree's insertion delay is not charged to the port. With 740.7 ps and
+22 ps of setup uncertainty, the normals inputs leave 386 ps from the pin to
+the first register (333 ps outside), and the prices outputs 349 ps from the
+last register to the pin (370 ps outside). The through bus leaves 380 ps for
+each 133 um segment (267 ps outside, 20 ps uncertainty). The register port
+has 5 ns each way of a 10 ns period.
+
+The core_clk tree should stay under about 250 ps of insertion at SS, since
+5% OCV acts on the part of the tree that two registers do not share: at
+250 ps that costs up to 25 ps of a path. The skew target is 60 ps over every
+core_clk sink, SRAM clock pins included. Port registers must sit within
+30 ps of the mean arrival.
+
+Power grid and IR drop
+----------------------
+
+Supply enters from bumps on a 50 um grid over the whole block, VDD and VSS
+alternating in a checkerboard whose first bump (VDD) stands at
+(25 um, 25 um) from the die's lower-left corner, landing on M9. Sign-off
+models each bump as feed points on its net's M9 straps under a 16 um pad.
+
+- M1 and M2 rails, M5 vertical straps, M6 horizontal straps outside the bus
+  band only, M7 vertical, M8 horizontal and M9 vertical, VDD and VSS in
+  pairs. The SRAMs' supply pins (M4) are joined by M5 straps over each SRAM.
+- Inside the bus band power reaches the rails through the M5 and M7 straps
+  and their via stacks, which the band's width allows for.
+
+The limit of 3% static drop per rail at 1.25 times the power-virus power is
+2.4% at the power-virus power that sign-off simulates, since static drop is
+linear in current. The clock-buffer limit (2% at 1.25 times) is a limit on
+the buffer's own supply, counted as VDD drop plus VSS rise at each core
+clock buffer: at most 1.6% at sign-off's power. The block is one level, so
+its share of the chip's drop is the whole of these limits; the package and
+bump drop above M9 is the integrator's. The SRAM power estimates (3 mW a
+64x256, 1.5 mW a 128x64, 0.8 mW a 64x28 at every-cycle access, 28.6 mW for
+the 13 SRAMs at three lanes) are added to each instance, so every IR figure
+that includes them is an estimate.
+
+The first grid is uniform and gives the "before" drop map. The hot-spot work
+then strengthens the straps over the multiplier arrays and gives the
+"after" map.
