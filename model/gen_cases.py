@@ -160,13 +160,50 @@ def case_twoback(rng, lanes):
     return weights, factor, drift, x0, groups, normals
 
 
+def case_lane_flags(rng, lanes):
+    """Group 2L overflows in lane L alone, group 2L + 1 underflows in lane L alone."""
+    groups = 2 * lanes
+    weights = [model.pack_weight(k + 1, k, 0, 0, 4096) for k in range(model.POINTS)]
+
+    # x follows each normal's sign, between 0.5 and 1.0 a step
+    diagonal = [[0x1000 if column == row else 0 for column in range(model.ASSETS)]
+                for row in range(model.ASSETS)]
+    factor = model.pack_factor([diagonal])
+    drift = random_drift(rng, Q // 64, [0] * model.STEPS)
+
+    # Assets 0 to 3 start next to the overflow limit, assets 4 to 7 next to underflow
+    x0 = [rng.randint(126 * Q, 127 * Q - Q // 2) for _ in range(4)]
+    x0 += [rng.randint(-126 * Q + Q // 4, -125 * Q) for _ in range(4)]
+
+    def normal_for(group, point, lane, asset):
+        flagged = lane == group // 2
+        if asset < 4:
+            positive = flagged and group % 2 == 0
+        else:
+            positive = not (flagged and group % 2 == 1)
+        size = rng.randint(0x4000, Z_MAX)
+        return size if positive else -size
+
+    normals = beats_by_target(lanes, groups, normal_for)
+    return weights, factor, drift, x0, groups, normals
+
+
+def lane_flags_expected(lanes):
+    return [model.STATUS_UNDERFLOW if group % 2 else model.STATUS_OVERFLOW
+            for group in range(2 * lanes)]
+
+
 CASES = {
     "virus": case_virus,
     "random": case_random,
     "ranges": case_ranges,
     "bypass": case_bypass,
     "twoback": case_twoback,
+    "lane_flags": case_lane_flags,
 }
+
+# Cases whose groups are checked one at a time, with the sticky bits each group raises
+GROUP_STATUS_CASES = {"lane_flags": lane_flags_expected}
 
 
 # Files
@@ -191,7 +228,22 @@ def render_case(name, lanes):
         "prices.hex": hex_lines(prices, 70),
         "status.hex": hex_lines([status], 8),
     }
+    if name in GROUP_STATUS_CASES:
+        group_status = group_flags(weights, factor, drift, x0, lanes, groups, normals)
+        expected = GROUP_STATUS_CASES[name](lanes)
+        if group_status != expected:
+            raise ValueError(f"{name} at {lanes} lanes: group flags {group_status}, "
+                             f"expected {expected}")
+        files["group_status.hex"] = hex_lines(group_status, 8)
     return files, groups, len(normals), len(beats), status, beats
+
+
+def group_flags(weights, factor, drift, x0, lanes, groups, normals):
+    """Sticky bits of each group run alone; the paths of a group never depend on another."""
+    size = model.POINTS * lanes
+    return [model.run(weights, factor, drift, x0, lanes, 1,
+                      normals[group * size:(group + 1) * size])[1]
+            for group in range(groups)]
 
 
 def price_counts(beats):

@@ -149,6 +149,7 @@ module path_stepper_tb;
   localparam int OFFER_JUNK = 3;
 
   int in_total = 0;
+  int in_limit = 0;
   int in_taken = 0;
   bit in_open = 1'b0;
   bit in_junk = 1'b0;
@@ -162,6 +163,7 @@ module path_stepper_tb;
   int out_index = 0;
   int out_stall_percent = 0;
   longint out_hold_until = 0;
+  bit out_hold_final = 1'b0;
   bit out_ready_last = 1'b0;
   bit out_valid_last = 1'b0;
   logic [277:0] out_beat_last = '0;
@@ -218,6 +220,7 @@ module path_stepper_tb;
   logic [32:0]  x0_values [0:7];
   logic [16:0]  group_word [0:0];
   logic [32:0]  status_word [0:0];
+  logic [32:0]  group_status [0:MAX_GROUPS];
   logic [128:0] normal_beats [0:MAX_BEATS];
   logic [280:0] price_beats [0:MAX_BEATS];
 
@@ -238,6 +241,7 @@ module path_stepper_tb;
       "x0":      $readmemh(path, x0_values);
       "groups":  $readmemh(path, group_word);
       "status":  $readmemh(path, status_word);
+      "group_status": $readmemh(path, group_status);
       "normals": $readmemh(path, normal_beats);
       "prices":  $readmemh(path, price_beats);
       default:   fail($sformatf("unknown vector kind %s", kind));
@@ -414,7 +418,7 @@ module path_stepper_tb;
       in_offer = OFFER_NONE;
     end else if (in_offer != OFFER_NONE && !in_passed && !(in_offer == OFFER_JUNK && !in_junk)) begin
       // hold the offered beat until it is taken
-    end else if (in_open && in_taken < in_total && core_cycle >= in_pause_until && random_below(100) >= in_gap_percent) begin
+    end else if (in_open && in_taken < in_total && in_taken < in_limit && core_cycle >= in_pause_until && random_below(100) >= in_gap_percent) begin
       in_offer = OFFER_BEAT;
       normals_data = normal_beats[in_taken][127:0];
     end else if (!in_open && in_first_early) begin
@@ -431,7 +435,7 @@ module path_stepper_tb;
     in_ready_last = (normals_ready === 1'b1);
 
     // Drive prices_ready
-    if (core_cycle < out_hold_until) prices_ready = 1'b0;
+    if (core_cycle < out_hold_until || (out_hold_final && out_index == out_total - 1)) prices_ready = 1'b0;
     else prices_ready = random_below(100) >= out_stall_percent;
     out_ready_last = prices_ready;
     out_valid_last = (prices_valid === 1'b1);
@@ -660,6 +664,7 @@ module path_stepper_tb;
   task automatic arm_run();
     for (int g = 0; g < MAX_GROUPS; g++) group_start_cycle[g] = 0;
     in_total = case_beats;
+    in_limit = case_beats;
     in_taken = 0;
     if (in_offer != OFFER_FIRST) begin
       in_offer = OFFER_NONE;
@@ -669,10 +674,11 @@ module path_stepper_tb;
     out_index = 0;
   endtask
 
-  task automatic start_run();
+  task automatic start_run(int beat_limit = 0);
     reg_write_word(ADDR_STATUS, STICKY_MASK);
     expect_read(ADDR_STATUS, 32'h0000_1F01, 32'h0, "status before start");
     arm_run();
+    if (beat_limit > 0) in_limit = beat_limit;
     in_open = 1'b1;
     note($sformatf("start %s", case_name));
     reg_write_word(ADDR_CONTROL, 32'h1);
@@ -1048,9 +1054,26 @@ module path_stepper_tb;
     expect_read(ADDR_DRIFT + 12'(8 * 2 + 7), '1, drift_rows[2][255:224], "drift row 2 after the run");
     expect_read(ADDR_GROUPS, 32'hFFFF, {16'h0, group_word[0][15:0]}, "GROUPS after the run");
 
-    note("second run gives the same result");
+    note("table reads right before the second start");
+    expect_read(ADDR_WEIGHT + 12'd35, '1, {4'h0, weight_rows[17][55:28]}, "weight row 17 half 1 before a start");
+    expect_read(ADDR_FACTOR + 12'd200, '1, factor_words[100][31:0], "factor word 100 half 0 before a start");
+    expect_read(ADDR_DRIFT + 12'(8 * 40 + 5), '1, drift_rows[40][191:160], "drift row 40 word 5 before a start");
+
+    note("second run gives the same result, its last beat held back");
+    out_hold_final = 1'b1;
     start_run();
+    check_busy_to_last_beat();
     finish_run();
+  endtask
+
+  task automatic check_busy_to_last_beat();
+    wait (out_index == out_total - 1);
+    repeat (300) @(negedge core_clk);
+    if (prices_valid !== 1'b1) fail("last beat of the run not offered");
+    expect_read(ADDR_STATUS, 32'h1, 32'h1, "busy while the last beat waits");
+    repeat (200) @(negedge core_clk);
+    expect_read(ADDR_STATUS, 32'h1, 32'h1, "busy while the last beat still waits");
+    out_hold_final = 1'b0;
   endtask
 
   // Test: ranges, bypass
@@ -1060,6 +1083,43 @@ module path_stepper_tb;
     in_gap_percent = 10;
     out_stall_percent = 10;
     start_run();
+    finish_run();
+  endtask
+
+  // Test: flags of one lane at a time
+
+  // Each group flags one lane, so STATUS is checked and cleared between
+  // groups. The input stops eight points into the next group: the front end
+  // needs those beats to write the last points of the group before, and the
+  // correlation can't start a group before all of its points are in.
+  task automatic test_lane_flags();
+    int group_beats;
+    int lead_beats;
+    load_case("lane_flags");
+    foreach (group_status[i]) group_status[i] = '1;
+    read_hex($sformatf("%s/lanes%0d/lane_flags/group_status.hex", case_root, lanes), "group_status");
+    for (int g = 0; g < case_groups; g++) begin
+      if (group_status[g][32]) fail($sformatf("lane_flags: group_status.hex short at group %0d", g));
+    end
+
+    group_beats = 64 * lanes;
+    lead_beats = 8 * lanes;
+    in_gap_percent = 10;
+    out_stall_percent = 10;
+    start_run(group_beats + lead_beats);
+    for (int g = 0; g < case_groups; g++) begin
+      while (out_index < (g + 1) * group_beats) @(negedge core_clk);
+      repeat (16) @(negedge core_clk);
+      if (g == case_groups - 1) break;
+      note($sformatf("group %0d done, STATUS %04h expected", g, group_status[g][31:0] & STICKY_MASK));
+      expect_read(ADDR_STATUS, 32'h1, 32'h1, "busy between groups");
+      expect_sticky(group_status[g][31:0] & STICKY_MASK, $sformatf("group %0d of lane_flags", g));
+      reg_write_word(ADDR_STATUS, STICKY_MASK);
+      in_limit += group_beats;
+    end
+
+    // Only the last group's flags are left after the clears
+    case_sticky = group_status[case_groups - 1][31:0] & STICKY_MASK;
     finish_run();
   endtask
 
@@ -1342,6 +1402,7 @@ module path_stepper_tb;
     wait (test_go);
     if (test_name == "ranges") begin
       test_case("ranges");
+      test_lane_flags();
       test_done = 1'b1;
     end
   end
