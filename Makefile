@@ -26,7 +26,7 @@ SIGNOFF_JOBS ?= 8
 SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/path_stepper.v
 SIM_DIR := build/sim
-EQUIV_DIR := build/eqcheck
+EQUIV_DIR := build/equiv
 LAYOUT_DIR := build/layout
 STAMP_DIR := build/stamps
 
@@ -44,7 +44,7 @@ OWN_CHECKS ?= floorplan-check reset-sim
 content_stamp = mkdir -p $(dir $(1)) && { echo '$(3)'; sha256sum $(2); } > $(1).new \
   && { cmp -s $(1).new $(1) || mv $(1).new $(1); } && rm -f $(1).new
 
-.PHONY: all model cases rom bumps sim reset-sim synth eqcheck early bench test signoff versions FORCE
+.PHONY: all model cases rom bumps sim reset-sim synth equiv early bench test signoff versions FORCE
 
 all: synth
 
@@ -104,15 +104,15 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sum
 synth: $(SYNTH_NETLIST)
 
 # Equivalence of the last netlist that the flow wrote, else the synthesized one
-eqcheck: $(SYNTH_NETLIST)
+equiv: $(SYNTH_NETLIST)
 	netlist=$(lastword $(SYNTH_NETLIST) $(wildcard $(LAYOUT_NETLISTS))); \
-	$(call content_stamp,$(STAMP_DIR)/eqcheck.sum,$$netlist $(RTL_FILES) tools/eqcheck.tcl tools/tools.mk,lanes=$(LANES)); \
-	if [ -e $(STAMP_DIR)/eqcheck.pass ] && [ $(STAMP_DIR)/eqcheck.pass -nt $(STAMP_DIR)/eqcheck.sum ]; then \
+	$(call content_stamp,$(STAMP_DIR)/equiv.sum,$$netlist $(RTL_FILES) $(EQUIV_SCRIPT) tools/tools.mk,lanes=$(LANES)); \
+	if [ -e $(STAMP_DIR)/equiv.pass ] && [ $(STAMP_DIR)/equiv.pass -nt $(STAMP_DIR)/equiv.sum ]; then \
 	  echo "Equivalence of $$netlist already proved"; \
 	else \
-	  rm -f $(STAMP_DIR)/eqcheck.pass; \
+	  rm -f $(STAMP_DIR)/equiv.pass; \
 	  $(call equiv_command,$$netlist); \
-	  touch $(STAMP_DIR)/eqcheck.pass; \
+	  touch $(STAMP_DIR)/equiv.pass; \
 	fi
 
 # Sign-off runs
@@ -131,7 +131,7 @@ signoff:
 	$(MAKE) $(OWN_CHECKS)
 
 # Continuous integration
-TEST_STEPS := bench synth layout early eqcheck $(OWN_CHECKS)
+TEST_STEPS := bench synth layout early equiv $(OWN_CHECKS)
 
 test:
 	mkdir -p build
