@@ -29,7 +29,8 @@ reset_sim_command = $(SIM_TOOL) sim --top path_stepper_reset_tb --seed 1 --threa
 # Equivalence
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET ?= 1800
-equiv_command = tclsh tools/eqcheck.tcl netlist=$(1) rtl=$(call comma_list,$(RTL_FILES)) \
+EQUIV_SCRIPT := tools/eqcheck.tcl
+equiv_command = tclsh $(EQUIV_SCRIPT) netlist=$(1) rtl=$(call comma_list,$(RTL_FILES)) \
   lanes=$(LANES) out=$(EQUIV_DIR) stages=$(SYNTH_DIR)/stages threads=$(EQUIV_THREADS) budget=$(EQUIV_BUDGET)
 
 # Tool versions for the run records
