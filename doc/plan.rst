@@ -433,8 +433,10 @@ Power grid and IR drop
 ----------------------
 
 Supply enters from bumps on a 50 um grid over the whole block, VDD and VSS
-alternating in a checkerboard whose first bump (VDD) stands at
-(25 um, 25 um) from the die's lower-left corner, landing on M9. Sign-off
+alternating in a checkerboard centered on the die, landing on M9. On the
+400 x 140 um die the columns stand at x = 25 + 50i um and the rows at
+y = 20 + 50j um from the die's lower-left corner, with VDD where i + j is
+even. Sign-off
 models each bump as feed points on its net's M9 straps under a 16 um pad.
 
 - M1 and M2 rails, M5 vertical straps, M6 horizontal straps outside the bus
