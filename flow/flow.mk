@@ -1,0 +1,65 @@
+# Layout stages
+
+LAYOUT_DIR ?= build/layout
+LAYOUT_STAGES := 1_floorplan 2_pins 3_macros 4_taps 5_pdn 6_scan_swap 7_global_place \
+  8_scan_stitch 9_place 10_cts 11_global_route 12_route 13_finish
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+PICTURE_ENV := QT_QPA_PLATFORM=offscreen
+
+LAYOUT_NETLISTS := $(LAYOUT_DIR)/12_route.v
+PLACED_DEF := $(LAYOUT_DIR)/9_place.def
+POWER_GRID_DEF := $(LAYOUT_DIR)/5_pdn.def
+
+layout_script = flow/$(shell echo $(1) | sed 's/^[0-9]*_//').tcl
+layout_common := flow/common.tcl flow/settings.tcl
+
+# Sum a stage's inputs into a stamp that is rewritten only when the sum changes
+layout_stamp = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new \
+  && { cmp -s $(1).new $(1) || mv $(1).new $(1); } && rm -f $(1).new
+
+# Each stage reads the one before it, or the netlist
+define layout_stage
+$(LAYOUT_DIR)/sums/$(1).sum: FORCE $(2)
+	@$$(call layout_stamp,$$@,$(call layout_script,$(1)) $(layout_common) $(SDC_FILES) $(2))
+
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/sums/$(1).sum $(2)
+	@echo "=== layout stage $(1)"
+	@mkdir -p $(LAYOUT_DIR)
+	$$(call pnr_command,$(call layout_script,$(1)),$(LAYOUT_DIR)/$(1).log)
+	@test -s $$@
+
+layout-$(shell echo $(1) | sed 's/^[0-9]*_//'): $(LAYOUT_DIR)/$(1).odb
+.PHONY: layout-$(shell echo $(1) | sed 's/^[0-9]*_//')
+endef
+
+$(eval $(call layout_stage,1_floorplan,$(NETLIST)))
+$(foreach index,$(wordlist 2,$(words $(LAYOUT_STAGES)),$(shell seq $(words $(LAYOUT_STAGES)))), \
+  $(eval $(call layout_stage,$(word $(index),$(LAYOUT_STAGES)),$(LAYOUT_DIR)/$(word $(shell expr $(index) - 1),$(LAYOUT_STAGES)).odb)))
+
+.PHONY: layout layout-picture floorplan-check floorplan-check-fails
+
+layout: $(LAYOUT_DIR)/path_stepper.gds
+
+# Merge the cells' layouts into the final DEF
+$(LAYOUT_DIR)/path_stepper.gds: $(LAYOUT_DIR)/13_finish.odb flow/merge_gds.py
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(LAYOUT_DIR)/13_finish.def -rd gds_file=$@
+
+# Picture of the last stage that has a DEF
+layout-picture:
+	def=$$(ls -1 $(LAYOUT_DIR)/*.def | awk -F/ '{print $$NF, $$0}' | sort -n | tail -n 1 | cut -d' ' -f2); \
+	echo "Drawing $$def"; \
+	PICTURE_DEF=$$def PICTURE_PNG=$(abspath $(LAYOUT_DIR))/path_stepper.png $(PICTURE_ENV) \
+	  $(OPENROAD) -exit -no_init flow/picture.tcl
+
+# Floorplan and scan targets on the placed design
+floorplan-check: $(PLACED_DEF)
+	CHECK_DEF=$(PLACED_DEF) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+# The same check must reject a small floorplan that breaks the targets
+floorplan-check-fails:
+	if CHECK_DEF=tests/cases/bad_floorplan.def $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl; then \
+	  echo "The floorplan check passed a bad floorplan"; exit 1; \
+	else \
+	  echo "The floorplan check rejected the bad floorplan, as it must"; \
+	fi

@@ -1,0 +1,97 @@
+# Pin placement
+
+source [file dirname [info script]]/common.tcl
+
+load_stage 1_floorplan
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set die_x1 [dbu_to_um [$die xMax]]
+set die_y1 [dbu_to_um [$die yMax]]
+set band_y0 [plan_value band_y0]
+set band_y1 [plan_value band_y1]
+set half [expr {$pin_depth / 2}]
+set center_x [expr {([plan_value center_x0] + [plan_value center_x1]) / 2}]
+
+proc track_grid {layer_name axis} {
+  set grid [[[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]] getGrid$axis]
+  list [dbu_to_um [lindex $grid 0]] [dbu_to_um [expr {[lindex $grid 1] - [lindex $grid 0]}]]
+}
+
+proc bit_list {pattern} {
+  lsort -dictionary [lmap port [get_ports $pattern] { get_property $port name }]
+}
+
+# Place the through bus
+# Bit i of bus_in and bus_out share one height and layer, so that neighbors abut.
+set slots {}
+foreach layer $bus_pin_layers {
+  lassign [track_grid $layer Y] first pitch
+  set step [expr {$bus_pin_tracks * $pitch}]
+  set y [expr {$first + ceil(($band_y0 - $first) / $step) * $step}]
+  while {$y <= $band_y1} {
+    lappend slots [list $y $layer]
+    set y [expr {$y + $step}]
+  }
+}
+set slots [lsort -real -index 0 $slots]
+set bus_in [concat [bit_list bus_in_data*] [bit_list bus_in_ctrl*]]
+set bus_out [concat [bit_list bus_out_data*] [bit_list bus_out_ctrl*]]
+set spare [expr {[llength $slots] - [llength $bus_in]}]
+if {$spare < 0} {
+  error "the bus band holds [llength $slots] pins, fewer than the [llength $bus_in] bus bits"
+}
+set slots [lrange $slots [expr {$spare / 2}] [expr {$spare / 2 + [llength $bus_in] - 1}]]
+foreach in_pin $bus_in out_pin $bus_out slot $slots {
+  lassign $slot y layer
+  set width [dbu_to_um [[$tech findLayer $layer] getWidth]]
+  place_pin -pin_name $in_pin -layer $layer -location [list $half $y] -pin_size [list $pin_depth $width]
+  place_pin -pin_name $out_pin -layer $layer -location [list [expr {$die_x1 - $half}] $y] -pin_size [list $pin_depth $width]
+}
+puts "Placed [llength $bus_in] bus bits on each of the west and east edges"
+
+# Place the fabric clock and reset west, above the band
+lassign [track_grid M4 Y] first pitch
+set y [expr {$first + ceil(($band_y1 + 1.0 - $first) / $pitch) * $pitch}]
+foreach pin {fabric_clk fabric_rst_n} {
+  place_pin -pin_name $pin -layer M4 -location [list $half $y] -pin_size [list $pin_depth 0.024]
+  set y [expr {$y + 4 * $pitch}]
+}
+
+# Place a row of pins on the north or south edge, from x onwards in either direction
+lassign [track_grid $edge_pin_layer X] first pitch
+set step [expr {$edge_pin_tracks * $pitch}]
+set edge_width [dbu_to_um [[$tech findLayer $edge_pin_layer] getWidth]]
+proc edge_row {pins y x direction} {
+  global first step edge_pin_layer edge_width pin_depth
+  set x [expr {$first + round(($x - $first) / $step) * $step}]
+  foreach pin $pins {
+    place_pin -pin_name $pin -layer $edge_pin_layer -location [list $x $y] -pin_size [list $edge_width $pin_depth]
+    set x [expr {$x + $direction * $step}]
+  }
+}
+
+# Place the north pins around core_clk at the center column's middle
+set west_of_clock [concat [bit_list scan_in*] [bit_list reg_rdata*] reg_ack [bit_list reg_wdata*] \
+  [bit_list reg_addr*] reg_write reg_req reg_rst_n reg_clk]
+set east_of_clock [concat core_rst_n normals_valid normals_ready [bit_list normals_data*] scan_en [bit_list scan_out*]]
+set north_y [expr {$die_y1 - $half}]
+edge_row core_clk $north_y $center_x 1
+edge_row [lreverse $west_of_clock] $north_y [expr {$center_x - $step}] -1
+edge_row $east_of_clock $north_y [expr {$center_x + $step}] 1
+
+# Place the prices pins centered on the south edge
+set south [concat prices_valid prices_ready [bit_list prices_step*] [bit_list prices_path*] [bit_list prices_data*]]
+edge_row $south $half [expr {$center_x - [llength $south] * $step / 2}] 1
+
+# Check that every pin is placed
+set missing {}
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] == 0} { lappend missing [$bterm getName] }
+}
+if {[llength $missing]} {
+  error "pins left unplaced: [lrange $missing 0 9]"
+}
+
+save_stage 2_pins

@@ -1,0 +1,122 @@
+# Layout settings
+
+# Platform
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set vt_tags {R L SL}
+set cell_lefs [lmap tag $vt_tags { format %s/lef/asap7sc7p5t_28_%s_1x_220121a.lef $platform $tag }]
+set ram_masters {fakeram7_64x256 fakeram7_128x64 fakeram7_64x28}
+set ram_lefs [lmap name $ram_masters { format %s/lef/%s.lef $platform $name }]
+set ram_libs [lmap name $ram_masters { format %s/lib/NLDM/%s.lib $platform $name }]
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# Corners
+proc corner_libs {corner} {
+  global platform vt_tags ram_libs
+  set dir $platform/lib/NLDM
+  set libs {}
+  foreach vt {RVT LVT SLVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend libs $dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
+    }
+    lappend libs $dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $libs
+}
+set corners {slow SS fast FF}
+
+# Design
+set top path_stepper
+
+# Floorplan
+# The outline is frozen. The die is 400 um wide, four periods of the 100 um VDD/VSS bump checkerboard, so every copy in an east-west row of abutted blocks sees its bumps at the same places and polarity as the copy that was signed off.
+# The core must hold a 46.8 um bank on each edge, the 36 um bus band and 2 um on either side of the band (133.6 um), so the die is 140 um tall with the core margin around it. Height wins over utilization, which is about 46% at floorplan.
+set die_size {400.0 140.0}
+set core_margin 2.16
+set bank_height 46.8
+set bus_band_height 36.0
+set bank_band_margin 2.0
+set max_placed_utilization 0.70
+
+# Pins
+set bus_pin_layers {M4 M6}
+set bus_pin_tracks 2
+set edge_pin_layer M5
+set edge_pin_tracks 2
+set pin_depth 0.4
+
+# Macros
+set ram_patterns {
+  staging {fakeram7_128x64 {lane\D*(\d+).*staging}}
+  bank0   {fakeram7_64x256 {lane\D*(\d+).*bank\W*0\W}}
+  bank1   {fakeram7_64x256 {lane\D*(\d+).*bank\W*1\W}}
+  weight0 {fakeram7_64x28  {weight_low}}
+  weight1 {fakeram7_64x28  {weight_high}}
+  factor  {fakeram7_128x64 {factor}}
+  drift   {fakeram7_64x256 {drift}}
+}
+# Room on a macro's pin side for the hold buffers of its inputs
+set pin_channel 6.0
+set ram_gap 8.0
+set macro_row_halo 0.54
+
+# Through bus columns
+set bus_stage_patterns {
+  1 {through_bus.*stage\D*1}
+  2 {through_bus.*stage\D*2}
+}
+# A 14 um column left the edges where the bus enters it 3 tracks short at global route.
+set bus_column_width 24.0
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.16 pitch 10.8 offset 1.2}
+set m8_strap {width 1.6 spacing 1.2 pitch 10.8 offset 2.0}
+# M9 pairs repeat every 10 um, and the offset (core edge to the first strap's center) puts a VSS strap 1.4 um west and a VDD strap 1.4 um east of every bump column (x = 25 um + n x 50 um).
+set m9_strap {width 1.6 spacing 1.2 pitch 10.0 offset 1.44}
+# The SRAM strap pitch and offset keep every pair, with its via, on the supply pins of all three SRAM sizes, which stop 48 nm short of each macro edge.
+set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.6 offset 0.3}
+# The SRAM grids keep half the rows' halo, so that the core straps still reach the rail next to an SRAM that ends on a row edge.
+set macro_grid_halo 0.27
+
+# Scan
+set scan_chains_core 30
+set scan_chain_fabric 30
+set scan_chain_reg 31
+set scan_chain_limit 1500
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set sync_first_stage {sync_stage1}
+
+# Placement
+# The cells fill only a third of the free core, so a low target density spreads them and leaves tracks near the SRAM pin edges and in the bus band.
+set place_density 0.48
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Clock tree
+# SLVT clock buffers keep the core_clk insertion delay down, since 5% OCV acts on every unshared stage.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set max_skew 0.030
+set ram_gate_master ICGx5
+set ram_clock_lead 10.0
+set hold_margin 0.010
+
+# Routing
+set layer_adjustment 0.25
+set congestion_rounds 100
+set fill_cells {}
+foreach tag $vt_tags {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}
