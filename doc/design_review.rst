@@ -83,8 +83,8 @@ First review
    * - 10. Via stacks leave about 14 M4 and 15 M6 tracks a micron, so a bus
        band sized for 528 bits alone leaves the lanes nothing under it.
      - serious
-     - A band of about 30 um and a core at least about 134 um tall; height
-       wins over utilization.
+     - A band of 36 um and a core at least 133.6 um tall; height wins over
+       utilization.
      - floorplan check (band height), global route with no overflow
    * - 11. A per-rail clock-buffer limit passes 1.5% drop plus 1.5% rise,
        which is 3.75% of supply at 1.25 times power.

@@ -155,6 +155,12 @@ normals_ready is low outside a run, once the run's ``64 LANES groups`` beats
 have been taken, and while the holder of the lane that would receive the
 next beat is full. Beats offered outside a run are not taken.
 
+The front end stops while a lane's staging buffer has no unread word, and
+that stop also holds the bridge's last points of a group in its pipeline. A
+group's last points are therefore finished when the first beats of the next
+group arrive, or at the end of the run. A generator must not wait for a
+group's prices before it sends the next group's normals.
+
 prices_valid rises for each output beat in the fixed order: group by group,
 step by step, lanes 0 to ``LANES-1``. With prices_ready held high and the
 input never starving, a group leaves every 576 cycles once the pipeline is

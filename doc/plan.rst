@@ -381,8 +381,11 @@ Floorplan
 
 The block is a rectangle 400.0 um wide (east-west) and 140.0 um tall, frozen
 at RTL freeze. The core height is set by the SRAM columns and the bus band:
-a 46.8 um path bank on the north edge, another on the south edge, the 30 um
-band of the through bus between them and 10 um of margins make 133.6 um.
+a 46.8 um path bank on the north edge, another on the south edge, the 36 um
+band of the through bus between them and 2 um on either side of the band
+make 133.6 um. The core is 395.6 x 133.9 um inside a 2.16 um margin, its
+height a multiple of 2.16 um so that the north-edge SRAMs' pins stay on the
+M4 tracks.
 At three lanes synthesis gives 24,076 um2 of cells and SRAM (12,512 um2 of
 it SRAM), which at the 55% starting utilization and 2.5:1 would be a core of
 about 331 x 132 um, so the height rule binds first. The width is then
@@ -402,10 +405,12 @@ wiring room on the layers that the power grid shares with them.
   the western lanes' SRAMs are mirrored.
 - The weight tables stand on the north edge at the center, the factor and
   drift tables on the south edge either side of the prices pins.
-- The through bus runs in a horizontal band about 30 um tall across the
-  middle of the core, on M4 and M6. No SRAM stands in the band. Its stage-1
-  flops stand in a column at one third of the width and its stage-2 flops at
-  two thirds, so each of the three wire segments is about 133 um long.
+- The through bus runs in a horizontal band 36 um tall across the middle
+  of the core, on M4 and M6. No SRAM stands in the band. Its stage-1 flops
+  are fenced into a column 24 um wide at one third of the width and its
+  stage-2 flops at two thirds, so each of the three wire segments is about
+  133 um long. A 30 um band with 14 um columns left global routing short of
+  tracks where the bus enters the columns.
 - Pins: normals and the register port at the north center, prices at the
   south center, the bus on M4 and M6 at west and east with bit ``i`` at the
   same height on both edges, other north and south pins on M5. core_clk and
