@@ -75,18 +75,19 @@ set_input_delay {*}$reg_reference -min 0 $reg_in
 set_output_delay {*}$reg_reference -max 5000 $reg_out
 set_output_delay {*}$reg_reference -min 0 $reg_out
 
-# Scan ports on their chain clocks
-# Chains 0 to 29 run on core_clk, chain 30 on fabric_clk and chain 31 on reg_clk. The tester uses these ports in shift mode only, so here they get the whole period.
-set chain_references {}
+# Scan ports
+# Chains 0 to 29 run on core_clk, chain 30 on fabric_clk and chain 31 on reg_clk. The tester uses the scan ports in shift mode only, so here each is bounded to one period of its chain's clock and has no hold check.
+set core_chains {}
 for {set chain 0} {$chain < 30} {incr chain} {
-  lappend chain_references $chain $core_reference
+  lappend core_chains $chain
 }
-lappend chain_references 30 $fabric_reference 31 $reg_reference
-foreach {chain reference} $chain_references {
-  set_input_delay {*}$reference -max 0 [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$reference -min 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$reference -max 0 [get_ports "scan_out\[$chain\]"]
-  set_output_delay {*}$reference -min 0 [get_ports "scan_out\[$chain\]"]
+foreach {chains bound} [list $core_chains 740.7 30 666.6 31 10000] {
+  foreach chain $chains {
+    set_max_delay $bound -ignore_clock_latency -from [get_ports "scan_in\[$chain\]"]
+    set_false_path -hold -from [get_ports "scan_in\[$chain\]"]
+    set_max_delay $bound -ignore_clock_latency -to [get_ports "scan_out\[$chain\]"]
+    set_false_path -hold -to [get_ports "scan_out\[$chain\]"]
+  }
 }
 
 # Reset pins

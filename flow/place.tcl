@@ -7,6 +7,10 @@ load_stage 8_scan_stitch
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Put a buffer on every signal port
+# A port that meets logic directly, or whose net also feeds a register's hold mux, fails sign-off's port buffer check.
+buffer_ports -inputs -outputs
+
 # Repair slew, load and fanout, scan_en included
 estimate_parasitics -placement
 repair_design

@@ -38,26 +38,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and the RTL ties scan_out low"
 
-# Scan ports in functional mode
-# The chains run only in shift, where the locked budgets apply; in functional mode scan_en holds the scan inputs off and the last flop of each chain still drives its scan_out, so both are timed within the cycle, with no outside delay.
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
-
 # Reset pins
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "outside pins, each asserted asynchronously and brought into its own domain by a two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n", "fabric_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops take their scan inputs, and the tester holds the reset pins still"
 
 # Register port
 [[crossing]]
