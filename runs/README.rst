@@ -1,0 +1,115 @@
+Runs
+====
+
+Each row is a run that reached the stage given. Setup slack is at SS with
+the flow's own parasitics (placement estimate, global-route estimate, or
+extraction after routing); hold is at FF. Overflow counts global-route edges
+over the capacity that the router's 25% reserve leaves. Area is the cell
+area without fill. The records below the table give the cause and the fix
+of each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - core_clk WNS / TNS (ps)
+     - fabric_clk WNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - s4, LANES 4
+     - synthesis
+     - estimate -189
+     - \-
+     - \-
+     - \-
+     - \-
+     - 30,924 with SRAM
+   * - s3, LANES 3
+     - synthesis
+     - estimate -217
+     - \-
+     - \-
+     - \-
+     - \-
+     - 24,077 with SRAM
+   * - p0, LANES 4, die from 55%
+     - placement
+     - -3.2 / -5.8
+     - +110.7
+     - \-
+     - \-
+     - \-
+     - 15,923 cells at synthesis
+   * - p1, frozen 400 x 140 um
+     - placement
+     - -0.9 / -0.9
+     - +94.5
+     - \-
+     - \-
+     - \-
+     - \-
+   * - g3
+     - global route
+     - -17.9 / -76.8
+     - +40.1
+     - \-
+     - 205
+     - \-
+     - \-
+   * - g4, SRAM clocks rehung
+     - global route
+     - -12.1 / -56.7
+     - +66.0
+     - \-
+     - 226
+     - \-
+     - \-
+   * - g6, band 36 um, columns 24 um
+     - global route
+     - -2.0 / -5.2
+     - +63.9
+     - \-
+     - 253
+     - \-
+     - \-
+   * - g7, density 0.48
+     - global route
+     - -15.4 / -21.8
+     - +63.8
+     - \-
+     - 52
+     - \-
+     - \-
+   * - r8, repair after global route
+     - detailed route (stopped)
+     - +8.0 / 0 at global route
+     - +69.2
+     - \-
+     - 41
+     - DRT-0073
+     - \-
+   * - r9, core height 133.92 um
+     - GDS
+     - +14.8 / 0 routed
+     - +74.4
+     - +5.5
+     - 58, all with free tracks
+     - 0
+     - 27,065 with SRAM
+
+Layout run lay is r9 with a buffer on every port, built in one pass from a
+clean folder in about five minutes. Sign-off run full1 judged r9.
+
+Run r9 placed 88,197 cells (92,110 logic cells after the tree and repair,
+plus 13 SRAMs) at 49.8% utilization. Its placement slack was -31.4 ps on
+core_clk (3 endpoints) and +57.9 ps on fabric_clk.
+
+Records
+-------
+
+- `Lane count <lane_count.rst>`_: trial synthesis at four and three lanes.
+- `Layout bring-up <layout_bring_up.rst>`_: runs g3 to r9.
+- `Sign-off run full1 <signoff_full1.rst>`_: the first whole sign-off.
