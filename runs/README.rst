@@ -100,6 +100,12 @@ of each run that decided something.
      - 0
      - 27,065 with SRAM
 
+The CI steps (``make test``) passed in a clean clone with an empty HOME,
+7 of 7, in 18.5 minutes: the sign-off bench with coverage and mutants, synthesis,
+the layout to GDS, the early sign-off on the placed DEF, equivalence of the
+routed netlist, the floorplan and scan check (15 of 15) and the reset
+simulation.
+
 Layout run lay is r9 with a buffer on every port, built in one pass from a
 clean folder in about five minutes. Sign-off run full1 judged r9.
 
