@@ -118,4 +118,5 @@ Records
 
 - `Lane count <lane_count.rst>`_: trial synthesis at four and three lanes.
 - `Layout bring-up <layout_bring_up.rst>`_: runs g3 to r9.
+- `Mutant survivors <mutants.rst>`_: the tests that caught two, and why four remain.
 - `Sign-off run full1 <signoff_full1.rst>`_: the first whole sign-off.
