@@ -93,3 +93,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_lane_path_cycles"
 max = 576
+
+# Frozen outline: 55% utilization at three lanes, width rounded up to the 50 um bump pitch (350 x 140 um)
+[[goal]]
+figure = "die_area_um2"
+max = 49000
