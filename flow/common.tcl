@@ -176,24 +176,3 @@ proc report_stage_timing {name} {
   tee -file $file -append -quiet { report_design_area }
   puts "Wrote $file"
 }
-
-# Join M5 to M8 inside the bus band
-# M6 stays out of the band, so a pass over the finished grid puts narrow via stacks where M5 and M8 straps of one net cross. Guards on M6 and M7 above and below the band keep the stacks inside it. The cut pitch keeps the stacked V6 cuts 45 nm apart, which the default arrays break.
-proc join_band_stacks {} {
-  global band_stack_rows
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set guards {}
-  foreach layer {M6 M7} {
-    set guard_layer [[ord::get_db_tech] findLayer $layer]
-    lappend guards [odb::dbObstruction_create $block $guard_layer [$core xMin] [$core yMin] [$core xMax] [um [plan_value band_y0]]]
-    lappend guards [odb::dbObstruction_create $block $guard_layer [$core xMin] [um [plan_value band_y1]] [$core xMax] [$core yMax]]
-  }
-  pdngen -reset
-  define_pdn_grid -existing -name band
-  add_pdn_connect -grid band -layers {M5 M8} -max_rows $band_stack_rows -max_columns 1 -cut_pitch {0.34 0.08}
-  pdngen
-  foreach guard $guards {
-    odb::dbObstruction_destroy $guard
-  }
-}

@@ -135,7 +135,7 @@ check_placement
 global_connect
 
 # Give every clock buffer and gate its own straps
-# A core clock buffer may lose 1.6% of its supply, VDD drop and VSS rise together, and much of that is lost in the M1 and M2 rails on the way to the next M5 strap. A short M5 pair in the gap nearest each clock cell meets M6 (M8 in the bus band) straps of both nets and joins the cell's rails straight to the grid.
+# A core clock buffer may lose 1.6% of its supply, VDD drop and VSS rise together, and much of that is lost in the M1 and M2 rails on the way to the next M5 strap. A short M5 pair in the gap nearest each clock cell meets M6 straps of both nets and joins the cell's rails straight to the grid.
 set core [$block getCoreArea]
 set pitch [um [dict get $m5_strap pitch]]
 set width [um [dict get $m5_strap width]]
@@ -145,17 +145,6 @@ set slot_offset [expr {[$core xMin] + [um [dict get $m5_strap offset]] - $width 
 set pair_width [expr {2 * $width + $spacing}]
 set reach [um $clock_site_reach]
 set layer [[ord::get_db_tech] findLayer M5]
-set band_y0 [um [plan_value band_y0]]
-set band_y1 [um [plan_value band_y1]]
-proc under_m7 {x0 pair_width} {
-  global m7_strap core
-  set m7_pitch [um [dict get $m7_strap pitch]]
-  set m7_width [um [dict get $m7_strap width]]
-  set m7_start [expr {[$core xMin] + [um [dict get $m7_strap offset]] - $m7_width / 2 - [um 0.072]}]
-  set m7_end [expr {$m7_start + 2 * $m7_width + [um [dict get $m7_strap spacing]] + 2 * [um 0.072]}]
-  set phase [expr {($x0 - $m7_start) % $m7_pitch}]
-  expr {$phase < $m7_end - $m7_start || $phase + $pair_width > $m7_pitch}
-}
 set keepouts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -179,15 +168,6 @@ foreach inst [$block getInsts] {
   set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set slot [expr {round(double($center_x - $slot_offset - $pair_width / 2) / $pitch)}]
-  # Inside the bus band a pair joins M8 through stacks, whose M7 pads must keep clear of the M7 straps: take the nearer gap without an M7 pair above it.
-  if {$center_y > $band_y0 && $center_y < $band_y1 && [under_m7 [expr {$slot_offset + $slot * $pitch}] $pair_width]} {
-    set right [expr {$slot + 1}]
-    set left [expr {$slot - 1}]
-    set slot [expr {abs($slot_offset + $right * $pitch + $pair_width / 2 - $center_x) < abs($slot_offset + $left * $pitch + $pair_width / 2 - $center_x) ? $right : $left}]
-    if {[under_m7 [expr {$slot_offset + $slot * $pitch}] $pair_width]} {
-      error "no gap clear of M7 beside clock cell [$inst getName]"
-    }
-  }
   set x0 [expr {$slot_offset + $slot * $pitch}]
   set y0 [expr {max([$core yMin], $center_y - $reach)}]
   set y1 [expr {min([$core yMax], $center_y + $reach)}]
@@ -228,7 +208,6 @@ define_pdn_grid -existing -name clock_sites
 add_pdn_connect -grid clock_sites -layers {M2 M5}
 add_pdn_connect -grid clock_sites -layers {M5 M6}
 pdngen
-join_band_stacks
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

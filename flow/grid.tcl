@@ -14,12 +14,6 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Hold M6 straps out of the bus band
-# pdngen trims straps at routing obstructions, so one stands over the band while the grid is built and goes after.
-set core [$block getCoreArea]
-set band_obstruction [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
-  [$core xMin] [um [plan_value band_y0]] [$core xMax] [um [plan_value band_y1]]]
-
 # Build the core grid
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with GROUND
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
@@ -44,26 +38,6 @@ add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M6}
 
 pdngen
-
-odb::dbObstruction_destroy $band_obstruction
-
-# Check that no M8 strap straddles an edge of the bus band
-# The stacks' guards stop at the band's edges, so a strap across one gets no stacks in the band.
-foreach edge [list [um [plan_value band_y0]] [um [plan_value band_y1]]] {
-  foreach net {VDD VSS} {
-    foreach wire [[$block findNet $net] getSWires] {
-      foreach box [$wire getWires] {
-        if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} continue
-        if {[$box yMin] < $edge && [$box yMax] > $edge} {
-          error "an M8 strap of $net crosses the bus band's edge at y = [dbu_to_um $edge] um: move the M8 offset"
-        }
-      }
-    }
-  }
-}
-
-# Join M5 to M8 inside the bus band
-join_band_stacks
 
 # Check the grid
 foreach net {VDD VSS} {

@@ -69,7 +69,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 
 # Place the weight tables either side of the north pins
 puts "Shared SRAMs"
-lassign [edge_pin_span {normals_ reg_ core_ scan_}] north_x0 north_x1
+lassign [edge_pin_span {normals_ reg_ core_rst scan_}] north_x0 north_x1
 set weight0 [dict get $rams weight0 -]
 set weight1 [dict get $rams weight1 -]
 put_ram $weight0 [expr {max($center_x0, $north_x0 - $pin_channel - [width_of $weight0])}] \

@@ -25,13 +25,28 @@ proc bit_list {pattern} {
 
 # Place the through bus
 # Bit i of bus_in and bus_out share one height and layer, so that neighbors abut.
+# An M6 pin stands clear of the M6 power straps, which begin at the core's edge and would block its wire.
+set core_y0 [dbu_to_um [[$block getCoreArea] yMin]]
+proc clear_of_m6_straps {y pin_width} {
+  global m6_strap core_y0
+  dict with m6_strap {
+    set phase [expr {fmod($y - $core_y0 - $offset + $width / 2, $pitch)}]
+    if {$phase < 0} { set phase [expr {$phase + $pitch}] }
+    # The pair covers phases 0 to 2 x width + spacing; keep one pin width of space either side
+    set pair [expr {2 * $width + $spacing}]
+    expr {$phase > $pair + $pin_width && $phase < $pitch - 1.5 * $pin_width}
+  }
+}
 set slots {}
 foreach layer $bus_pin_layers {
   lassign [track_grid $layer Y] first pitch
   set step [expr {$bus_pin_tracks * $pitch}]
+  set pin_width [dbu_to_um [[$tech findLayer $layer] getWidth]]
   set y [expr {$first + ceil(($band_y0 - $first) / $step) * $step}]
   while {$y <= $band_y1} {
-    lappend slots [list $y $layer]
+    if {$layer ne "M6" || [clear_of_m6_straps $y $pin_width]} {
+      lappend slots [list $y $layer]
+    }
     set y [expr {$y + $step}]
   }
 }
@@ -72,14 +87,15 @@ proc edge_row {pins y x direction} {
   }
 }
 
-# Place the north pins around core_clk at the center column's middle
-set west_of_clock [concat [bit_list scan_in*] [bit_list reg_rdata*] reg_ack [bit_list reg_wdata*] \
+# Place the north pins either side of the center column's middle, and core_clk at the die's middle
+# The clock tree's trunk then reaches the west lane as soon as the east lanes, which shortens the balanced tree.
+set west_of_middle [concat [bit_list scan_in*] [bit_list reg_rdata*] reg_ack [bit_list reg_wdata*] \
   [bit_list reg_addr*] reg_write reg_req reg_rst_n reg_clk]
-set east_of_clock [concat core_rst_n normals_valid normals_ready [bit_list normals_data*] scan_en [bit_list scan_out*]]
+set east_of_middle [concat core_rst_n normals_valid normals_ready [bit_list normals_data*] scan_en [bit_list scan_out*]]
 set north_y [expr {$die_y1 - $half}]
-edge_row core_clk $north_y $center_x 1
-edge_row [lreverse $west_of_clock] $north_y [expr {$center_x - $step}] -1
-edge_row $east_of_clock $north_y [expr {$center_x + $step}] 1
+edge_row [lreverse $west_of_middle] $north_y [expr {$center_x - $step}] -1
+edge_row $east_of_middle $north_y [expr {$center_x + $step}] 1
+edge_row core_clk $north_y [expr {$die_x1 / 2}] 1
 
 # Place the prices pins centered on the south edge
 set south [concat prices_valid prices_ready [bit_list prices_step*] [bit_list prices_path*] [bit_list prices_data*]]

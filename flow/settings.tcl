@@ -31,9 +31,10 @@ set corners {slow SS fast FF}
 set top path_stepper
 
 # Floorplan
-# The outline is frozen. The die is 400 um wide, four periods of the 100 um VDD/VSS bump checkerboard, so every copy in an east-west row of abutted blocks sees its bumps at the same places and polarity as the copy that was signed off.
-# The core must hold a 46.8 um bank on each edge, the 36 um bus band and 2 um on either side of the band (133.6 um), so the die is 140 um tall with the core margin around it. Height wins over utilization, which is about 46% at floorplan.
-set die_size {400.0 140.0}
+# The outline is frozen at 350 x 140 um. The core must hold a 46.8 um bank on each edge, the 36 um bus band and 2 um on either side of the band (133.6 um), so the die is 140 um tall with the core margin around it.
+# 55% utilization at 140 um gives a width of about 336 um, rounded up to 350 um, the next multiple of the 50 um bump pitch: about 53% at floorplan.
+# 350 um is seven bump pitches, so every other copy in an east-west row sees VDD and VSS swapped, and both polarities are signed off.
+set die_size {350.0 140.0}
 set core_margin 2.16
 set bank_height 46.8
 set bus_band_height 36.0
@@ -70,23 +71,25 @@ set bus_stage_patterns {
 # A 14 um column left the edges where the bus enters it 3 tracks short at global route.
 set bus_column_width 24.0
 
+# The bus input buffers stand in columns this far apart, by bit
+set bus_input_columns 4
+set bus_input_column_step 10.0
+
 # Taps
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # Power grid
 # Signals stop at M7, so M8 and M9 carry power only, at the kit's widest strap (2 um) and the 1 um spacing that wide straps need.
-# The static drop estimate on the placed design set the lower straps: M5 and M6 pairs every 2.7 um and M7 pairs every 5.4 um feed the rails, and inside the bus band, where M6 is left to the bus, four-cut stacks join M5 to M8 wherever straps of one net cross.
+# The static drop estimate on the placed design set the lower straps: M5 and M6 pairs every 2.7 um and M7 pairs every 5.4 um feed the rails, across the bus band too, where the bus's M6 pins stand between the M6 pairs.
 set rail_width 0.018
 set m5_strap {width 0.216 spacing 0.072 pitch 2.7 offset 0.3 first VSS}
 set m6_strap {width 0.288 spacing 0.096 pitch 2.7 offset 0.513}
 set m7_strap {width 0.544 spacing 0.16 pitch 5.4 offset 1.2}
-# The offset puts the straps' edges 0.4 um inside the gaps between M8 pairs at both edges of the bus band, where a stack would otherwise straddle the band's edge.
 set m8_strap {width 2.0 spacing 1.0 pitch 6.0 offset 2.74}
 # Bump columns stand at x = 25 um + n x 50 um, eight M9 periods apart, and the offset (core edge to the first strap's center) puts a VSS strap 1.5 um west and a VDD strap 1.5 um east of each.
 set m9_strap {width 2.0 spacing 1.0 pitch 6.25 offset 2.59}
-set band_stack_rows 4
-# Clock cells' own M5 pairs reach 3.5 um either way, far enough to cross an M6 strap of each net, or an M8 strap inside the bus band, and stop 0.5 um short of an SRAM
+# Clock cells' own M5 pairs reach 3.5 um either way, far enough to cross an M6 strap of each net, and stop 0.5 um short of an SRAM
 set clock_site_reach 3.5
 set clock_site_macro_space 0.5
 # The SRAM strap pitch and offset keep every pair, with its via, on the supply pins of all three SRAM sizes, which stop 48 nm short of each macro edge.
