@@ -46,15 +46,17 @@ OWN_CHECKS := floorplan-check reset-sim scan-shift slvt-share core-skew
 # Each own check must reject a bad input
 CHECK_FAILS := floorplan-check-fails layout-check-fails reset-sim-fails scan-shift-fails slvt-share-fails core-skew-fails \
   clock-buffer-drop-fails views-check-fails
-# The checks on sign-off's static IR results
-IR_CHECKS := clock-buffer-drop ir-maps
+# The checks on sign-off's static IR results, at each bump polarity
+IR_CHECKS := ir-checks
+SIGNOFF_DIR := build/signoff/path_stepper
+SWAPPED_DIR := build/signoff_swapped
 SIGNOFF_ARGS ?=
 
 # Write a content sum of files and settings to a stamp that changes only when the sum does
 content_stamp = mkdir -p $(dir $(1)) && { echo '$(3)'; sha256sum $(2); } > $(1).new \
   && { cmp -s $(1).new $(1) || mv $(1).new $(1); } && rm -f $(1).new
 
-.PHONY: all model cases rom bumps sim reset-sim reset-sim-fails synth equiv early bench test signoff versions FORCE
+.PHONY: all model cases rom bumps sim reset-sim reset-sim-fails synth equiv early bench test signoff ir-swapped ir-checks versions FORCE
 
 all: synth
 
@@ -69,10 +71,13 @@ rom:
 cases:
 	$(PYTHON) model/gen_cases.py
 
-# Bump feed points from the die and M9 straps of the power grid
+# Bump feed points from the die and M9 straps of the power grid, at both polarities of the checkerboard
+BUMP_POLARITIES := home swapped
 bumps: $(POWER_GRID_DEF)
-	tclsh scripts/bumps.tcl $(POWER_GRID_DEF) > signoff/path_stepper.power.toml.new
-	mv signoff/path_stepper.power.toml.new signoff/path_stepper.power.toml
+	for polarity in $(BUMP_POLARITIES); do \
+	  tclsh scripts/bumps.tcl -polarity $$polarity $(POWER_GRID_DEF) > signoff/path_stepper.power.$$polarity.toml.new; \
+	  mv signoff/path_stepper.power.$$polarity.toml.new signoff/path_stepper.power.$$polarity.toml; \
+	done
 
 # Testbench runs in the simulator, one for each run of design.json
 $(SIM_DIR)/files.f: FORCE
@@ -142,12 +147,31 @@ early: $(SYNTH_NETLIST)
 	echo "Early sign-off on $$input"; \
 	signoff run $(SIGNOFF_CONFIG) --early $$input
 
-# Whole sign-off from a clean build, then the project's own checks
+# Sign-off's IR check at the swapped bump polarity, which every other copy in an east-west row sees
+ir-swapped:
+	signoff run $(SIGNOFF_CONFIG) --only ir -D polarity=swapped --out $(SWAPPED_DIR) -j $(SIGNOFF_JOBS)
+	$(PYTHON) -c "import json, sys; r = json.load(open('$(SWAPPED_DIR)/report.json')); \
+	  c = r['checks'].get('ir', {}); print('ir at swapped polarity:', c.get('status', 'not run')); \
+	  [print(' ', i['name'], i['status'], i['text']) for i in c.get('items', [])]; \
+	  sys.exit(0 if c.get('status') == 'pass' else 1)"
+
+# The clock-buffer check and the drop maps on the IR results of both polarities
+ir-checks:
+	status=0; \
+	for entry in home=$(SIGNOFF_DIR) swapped=$(SWAPPED_DIR); do \
+	  polarity=$${entry%%=*}; dir=$${entry#*=}; \
+	  echo "=== IR checks at $$polarity polarity, from $$dir"; \
+	  $(MAKE) --no-print-directory -k clock-buffer-drop ir-maps IR_DIR=$$dir/ir IR_MAP_PREFIX=build/ir_checks/$${polarity} || status=1; \
+	done; \
+	exit $$status
+
+# Whole sign-off from a clean build, then the swapped polarity's IR and the project's own checks
 signoff:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIV_DIR) $(STAMP_DIR) $(HANDOFF_DIR)
 	$(MAKE) synth layout views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=$$?; \
+	$(MAKE) ir-swapped || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) $(IR_CHECKS) || status=1; \
 	exit $$status
 
