@@ -37,3 +37,25 @@ clock-buffer-drop-fails:
 # Drop maps of both rails
 ir-maps:
 	$(PYTHON) scripts/ir_map.py --ir-dir $(IR_DIR) $(if $(IR_MAP_DEF),--def $(IR_MAP_DEF)) --out $(IR_MAP_PREFIX) --caption
+
+# Static drop estimate on a saved stage at both bump polarities, with the instance powers of an earlier sign-off run
+# It ranks floorplans and grids before sign-off and judges nothing: its clock-cell figures are printed, not checked.
+IR_ESTIMATE_STAGE ?= 13_finish
+IR_ESTIMATE_POWER ?= build/signoff/path_stepper/power/instances.tsv
+IR_ESTIMATE_DIR ?= build/ir_estimate
+IR_ESTIMATE_EDIT ?=
+.PHONY: ir-estimate
+ir-estimate:
+	@mkdir -p $(IR_ESTIMATE_DIR)
+	for polarity in $(BUMP_POLARITIES); do \
+	  out=$(IR_ESTIMATE_DIR)/$(IR_ESTIMATE_STAGE)_$$polarity; \
+	  IR_STAGE=$(IR_ESTIMATE_STAGE) IR_POWER=$(IR_ESTIMATE_POWER) IR_BUMPS=signoff/path_stepper.power.$$polarity.toml \
+	    IR_LIMITS=signoff/path_stepper.limits.toml IR_OUT=$$out IR_EDIT=$(IR_ESTIMATE_EDIT) \
+	    $(call pnr_command,flow/ir_estimate.tcl,$$out.log) > $$out.out 2>&1 || { tail -n 20 $$out.out; exit 1; }; \
+	  grep -E '^(Instance powers|Net|Worstcase IR drop|Percentage drop)' $$out.out; \
+	  if [ -e $(LAYOUT_DIR)/$(IR_ESTIMATE_STAGE).odb ] && [ "$$(echo $(IR_ESTIMATE_STAGE) | cut -d_ -f1)" -ge 10 ]; then \
+	    echo "Clock cells at $$polarity polarity (estimate):"; \
+	    $(MAKE) --no-print-directory clock-buffer-drop IR_DIR=$$out CLOCK_CELLS_DB=$(LAYOUT_DIR)/$(IR_ESTIMATE_STAGE).odb \
+	      CLOCK_CELLS_LIST=$$out/core_clk_cells.txt 2>&1 | grep -E '^(  clk|  [a-z_]+ +[A-Z]|FAIL|PASS|Worst)' | head -n 8 || true; \
+	  fi; \
+	done
