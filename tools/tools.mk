@@ -16,7 +16,7 @@ synth_command = $(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT)
 
 # Place and route
 PNR_TOOL := laypnr
-PNR_THREADS ?= 4
+PNR_THREADS ?= 8
 pnr_command = $(PNR_TOOL) -no_init -no_splash -threads $(PNR_THREADS) -exit -log $(2) $(1)
 
 # Simulation
