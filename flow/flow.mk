@@ -5,7 +5,6 @@ LAYOUT_STAGES := 1_floorplan 2_pins 3_macros 4_taps 5_pdn 6_scan_swap 7_global_p
   8_scan_stitch 9_place 10_cts 11_global_route 12_route 13_finish
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
-PICTURE_ENV := QT_QPA_PLATFORM=offscreen
 
 LAYOUT_NETLISTS := $(LAYOUT_DIR)/12_route.v
 PLACED_DEF := $(LAYOUT_DIR)/9_place.def
@@ -47,12 +46,13 @@ layout: $(LAYOUT_DIR)/path_stepper.gds
 $(LAYOUT_DIR)/path_stepper.gds: $(LAYOUT_DIR)/13_finish.odb flow/merge_gds.py
 	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(LAYOUT_DIR)/13_finish.def -rd gds_file=$@
 
-# Picture of the last stage that has a DEF
+# Floorplan picture of the last stage that has a DEF: cells by unit, SRAMs, the bus band and its stage columns
+PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_*.lef
 layout-picture:
 	def=$$(ls -1 $(LAYOUT_DIR)/*.def | awk -F/ '{print $$NF, $$0}' | sort -n | tail -n 1 | cut -d' ' -f2); \
 	echo "Drawing $$def"; \
-	PICTURE_DEF=$$def PICTURE_PNG=$(abspath $(LAYOUT_DIR))/path_stepper.png $(PICTURE_ENV) \
-	  $(OPENROAD) -exit -no_init flow/picture.tcl
+	$(PYTHON) scripts/layout_picture.py --def $$def $(foreach lef,$(PICTURE_LEFS),--lef '$(lef)') \
+	  --out $(LAYOUT_DIR)/path_stepper.png --title "$${PICTURE_TITLE:-$$def}"
 
 # Floorplan and scan targets on the placed design
 floorplan-check: $(PLACED_DEF)
