@@ -46,6 +46,16 @@ proc edge_pin_span {prefixes} {
   list $x0 $x1
 }
 
+# Check that a lane's SRAMs fit in its slice
+# At 350 um the slices hold four lanes at most: with five, the staging RAM, the gap and bank 0 (16.7 + 8 + 33.3 um) overrun a 51 um slice.
+set staging_width [width_of [dict get $rams staging 0]]
+set bank_width [width_of [dict get $rams bank0 0]]
+set north_row [expr {$staging_width + $ram_gap + $bank_width}]
+if {$north_row > $lane_width || $bank_width > $lane_width} {
+  error [format "the lanes' north SRAMs need %.2f um, more than the %.2f um slice of each of %d lanes: the outline holds fewer lanes" \
+    $north_row $lane_width $lanes]
+}
+
 # Place each lane's SRAMs on the side of its slice away from the center
 # Western lanes are mirrored, so that every SRAM's pins face its own lane's logic.
 puts "Lane SRAMs"
