@@ -47,7 +47,7 @@ OWN_CHECKS := floorplan-check reset-sim scan-shift slvt-share core-skew
 CHECK_FAILS := floorplan-check-fails layout-check-fails reset-sim-fails scan-shift-fails slvt-share-fails core-skew-fails \
   clock-buffer-drop-fails views-check-fails
 # The checks on sign-off's static IR results, at each bump polarity
-IR_CHECKS := ir-checks
+IR_CHECKS := ir-checks power-split
 SIGNOFF_DIR := build/signoff/path_stepper
 SWAPPED_DIR := build/signoff_swapped
 SIGNOFF_ARGS ?=

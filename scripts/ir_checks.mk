@@ -59,3 +59,10 @@ ir-estimate:
 	      CLOCK_CELLS_LIST=$$out/core_clk_cells.txt 2>&1 | grep -E '^(  clk|  [a-z_]+ +[A-Z]|FAIL|PASS|Worst)' | head -n 8 || true; \
 	  fi; \
 	done
+
+# Power-virus power split into the clock tree, the SRAMs (estimate) and the rest, at sign-off's power and 1.25 times it
+POWER_SPLIT_DIR ?= build/signoff/path_stepper/power
+.PHONY: power-split
+power-split: clock-tree-cells
+	$(PYTHON) scripts/power_split.py --power $(POWER_SPLIT_DIR) --limits signoff/path_stepper.limits.toml \
+	  --clock-cells $(CLOCK_CELLS_LIST)
