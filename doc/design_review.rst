@@ -204,3 +204,139 @@ the same way.
      - minor
      - The plan marks every slack at an SRAM pin as an estimate.
      - sign-off's note on the SRAM paths in every run
+
+Review of the outline change
+----------------------------
+
+The outline went from 400.0 x 140.0 um to 350.0 x 140.0 um. The change was
+reviewed from the plan and the project's figures before any layout was
+run, and each case below names the run that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1. The current per bump rises by about 1.14 (1.2 on the rail with
+       10 bumps), so the worst clock cell's 1.40% scales to about 1.60%
+       before the lanes' higher density counts, and the flow's static
+       estimate reads about 7% low.
+     - serious
+     - On S1 the worst clock cell read 2.13% and 2.11% at the two
+       polarities, at the band's west end, where the packed bus input
+       buffers drew three times the band's mean current and the band had
+       no M6. M6 pairs now cross the band, the input buffers stand in four
+       columns 10 um apart, and the flow's estimate (``make ir-estimate``,
+       which reads 10 to 15% high on this layout) runs at both polarities.
+     - sign-off IR at both polarities and ``clock-buffer-drop`` on S3:
+       1.33% and 1.29% (runs/layout_350.rst)
+   * - O2. The center column is about 89 um wide, so each lane slice goes
+       from about 102 to 86 um and lane density from about 39% to 50%
+       (56% in the lane that holds a stage column).
+     - serious
+     - The placer does not fence the lanes and spreads their logic into the
+       center column. On S3 the cell density of the free area after
+       routing is 43.4%, 43.9%, 43.3% and 41.5% in lane 0, the center
+       column, lane 1 and lane 2, and 46.9% at most in any strip beside a
+       stage column. The center column keeps its width, which the south
+       SRAMs and the prices pins set, and the stage columns stay at one and
+       two thirds of the width, which keeps the two port segments of the
+       bus equal (117 um).
+     - global route of S1 to S3, no edge short of tracks (227 to 281 edges
+       in the reserve)
+   * - O3. With seven bump columns one polarity has 11 VDD and 10 VSS bumps
+       and the other the reverse, and in the band's row one rail has three
+       bumps. The bump script and the configuration modelled one polarity.
+     - serious
+     - The bump script writes both polarities, the configuration picks one
+       by its ``polarity`` entry, and ``make signoff`` runs sign-off's IR
+       check and the clock-buffer check at both. The swapped polarity binds
+       for VSS and the home polarity for VDD, by less than 0.05% on S3.
+     - ``make ir-swapped`` and ``make ir-checks`` in ``make signoff``
+   * - O4. The integration notes demanded one polarity, which at a 350 um
+       pitch would need gaps between copies and break the abutted bus.
+     - serious
+     - The integration notes state both polarities and that every copy sits
+       on the chip's 50 um bump grid, with the rule for rows stacked north
+       or south.
+     - both polarities signed off, as in O3
+   * - O5. The outline holds at most four lanes, and five would overrun the
+       slices.
+     - minor
+     - The macro stage stops when a lane's north SRAMs (58.0 um) do not fit
+       in its slice, and the plan says so.
+     - a five-lane synthesis stopped at the macro stage (51.34 um slices)
+
+Findings from the hand-off review
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Finding
+     - Answer
+   * - F1. The README's picture showed mostly routing.
+     - ``make layout-picture`` now draws the cells coloured by lane and
+       unit, the SRAMs, the bus band and its stage columns (about 30 KB).
+   * - F2. The core_clk register mean was 293 ps at SS against the aim of
+       about 250 ps.
+     - core_clk now enters at the die's middle, which evens the trunk: the
+       register mean at SS is 264.5 ps on S3. On the worst setup path at SS
+       the launch and capture share one leaf buffer, and the derates' share
+       of its clock skew is 1.1 ps after the reconvergence credit
+       (runs/layout_350.rst).
+   * - F3. The "after" IR maps must come from the frozen outline's sign-off
+       run, at both polarities.
+     - ``make ir-checks`` draws both rails at both polarities from the
+       release run; the "before" maps stay those of run full1.
+   * - F4. The CI steps took 32 minutes.
+     - The router now runs with 8 threads, which takes the layout from
+       about 11 to about 7 minutes.
+   * - F5. Further changes of the floorplan or grid need the same review.
+     - See below.
+
+Review of the closure changes
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1. An M6 bus pin at the height of an M6 power strap is cut off at
+       the core's edge, where the strap begins.
+     - serious
+     - The pin script takes M6 slots only between the M6 pairs, with a pin
+       width of space either side. That leaves 580 slots in the band for
+       the 528 bits.
+     - floorplan check (528 bits, 0 mismatched) and detailed routing with 0
+       violations on S2 and S3
+   * - C2. M6 pairs across the band take about a quarter of its M6 tracks
+       from the bus and the lanes.
+     - minor
+     - Most of those tracks were already blocked every 2.7 um by the band
+       stacks' 2 um M6 pads, which are gone.
+     - global route of S2 and S3, no edge short of tracks
+   * - C3. A bus input buffer moved up to 30 um east leaves a longer wire
+       between the pin and the buffer, on the port's budget and on the
+       neighbour's driver.
+     - minor
+     - 30 um of M4 or M6 adds a few ps and about 6 fF. The bus ports keep
+       their budget of 380 ps inside the block.
+     - fabric_clk setup at global route (+63.0 ps on S2, +69.8 ps on S3)
+       and sign-off's slack and electrical checks on S3
+   * - C4. core_clk at the die's middle stands 4.3 um east of the weight
+       table on the north edge, and away from the other north pins.
+     - minor
+     - The macro stage measures the north pins' span without core_clk, so
+       the weight table keeps its place; the pin stays within the middle
+       third of the north edge.
+     - floorplan check on S3 (pins in the middle third) and 0 router
+       violations

@@ -1,13 +1,25 @@
 Integration notes
 =================
 
-The path stepper is a hard block, ``path_stepper``, 400.0 um wide and
-140.0 um tall, built with three lanes (``LANES = 3``). Its hand-off views
-are the GDS, the LEF, Liberty at the slow and fast corners, the
-scan-inserted netlist, SPEF and the SDC of each mode, which ``make views``
-writes into build/handoff. This page lists what you must do when you place
-it in the accelerator. The ports and registers are described in the
-interface description.
+The path stepper is a hard block, ``path_stepper``, 350.0 um wide and
+140.0 um tall, built with three lanes (``LANES = 3``) and 13 SRAM macros.
+Its hand-off views are the GDS, the LEF, Liberty at the slow and fast
+corners, the scan-inserted netlist, SPEF and the SDC of each mode, which
+``make views`` writes into build/handoff. This page lists what you must do
+when you place it in the accelerator. The ports and registers are described
+in the interface description.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Value
+   * - Die
+     - 350.0 x 140.0 um
+   * - Core
+     - 345.6 x 133.92 um, from (2.16, 2.16) um
+   * - Utilization
+     - 52.8% at the floorplan (layout runs S3 and S4)
 
 Placement and abutment
 ----------------------
@@ -18,24 +30,62 @@ layer (M4 or M6), so that copies of the block abut east to west with no
 routing between them. bus_out is bus_in delayed by exactly two fabric_clk
 cycles, in the same bit order.
 
-The block was signed off for static IR drop with the bumps of a 50 um
-VDD/VSS checkerboard centered on the die: columns at x = 25 + 50i um and
-rows at y = 20 + 50j um from the block's lower-left corner, VDD where
-i + j is even. The width is four periods of that pattern, so every copy in an
-east-west row sees the same bumps. You must place each row of copies so that
-the chip's bump array has this alignment and polarity over every copy. A
-row stacked north or south of another must be offset by a multiple of
-100 um, or its IR drop has to be analysed again.
+Bump grid
+---------
+
+Supply comes from the chip's bumps, which form a 50 um VDD/VSS
+checkerboard. Measured from the block's lower-left corner, the bump columns
+over a copy stand at x = 25 + 50i um (i = 0 to 6) and the rows at
+y = 20 + 50j um (j = 0 to 2), so 21 bumps land on the block. The block is
+signed off at both polarities of the checkerboard.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Polarity
+     - VDD bumps where
+     - VDD bumps
+     - VSS bumps
+   * - home
+     - i + j even
+     - 11
+     - 10
+   * - swapped
+     - i + j odd
+     - 10
+     - 11
+
+Because 350 um is seven bump pitches, copies abutted east to west
+alternate between the two polarities. If one copy sees the home polarity,
+its neighbors see the swapped one.
+
+You must place every copy on the chip's 50 um bump grid, with the bump
+columns 25 um from its west edge and the bump rows 20 um from its south
+edge. A row of copies stacked north or south of another must therefore be
+pitched at a multiple of 50 um. A pitch of 150 um, for example, leaves a
+10 um channel between the rows and moves the next row by three bump rows,
+which flips its polarity. That is covered, since both polarities are signed
+off. Rows abutted at the block's own 140 um height would put the bumps at
+other places over the block, and the IR drop would have to be analysed
+again.
 
 Supply, clocks and resets
 -------------------------
 
 Supply enters from the bumps onto the M9 straps only. M8 and M9 carry power
-and nothing else; signals use M1 to M7. The M9 straps are 2 um wide in
-VSS/VDD pairs every 6.25 um, with a VSS strap centered 1.5 um west and a
-VDD strap 1.5 um east of each bump column, and they are the LEF's supply
-pins. The block's own static drop is
-within 2.4% per rail at the power-virus power (3% at 1.25 times it); the
+and nothing else, and signals use M1 to M7. The M9 straps are 2 um wide in
+VSS/VDD pairs every 6.25 um, and they are the LEF's supply pins. Each bump
+column has a VSS strap centered 1.5 um west of it and a VDD strap 1.5 um
+east of it, so a bump of either net lands on a strap of its own net at
+either polarity.
+
+The block's own static drop must stay within 2.4% per rail at the
+power-virus power (3% at 1.25 times it), and the supply loss at each core
+clock buffer, counted as VDD drop plus VSS rise, within 1.6% (2% at 1.25
+times). Sign-off's static IR check runs at the home polarity as part of the
+whole sign-off run and again on its own at the swapped polarity. The
+project's clock-buffer supply check then runs on the IR results of both.
+This page does not yet give drop figures for the 350 um outline. The
 package and bump drop above M9 is yours to add.
 
 .. list-table::
@@ -47,7 +97,7 @@ package and bump drop above M9 is yours to add.
      - Notes
    * - core_clk
      - 740.7 ps
-     - north
+     - north, at the die's middle (x = 175 um)
      - setup uncertainty 22 ps, hold 8 ps
    * - fabric_clk
      - 666.6 ps
@@ -58,12 +108,12 @@ package and bump drop above M9 is yours to add.
      - north
      - register port
 
-The three clocks are asynchronous to each other. In scan shift all three run
-at 100 MHz. Port budgets count from the mean clock arrival at the port
-registers, so the block's clock insertion delay is not part of them. Each
-reset is asynchronous at the pin, synchronized inside, and must be held for
-its minimum length: core_rst_n and reg_rst_n 60 ns, fabric_rst_n eight
-fabric_clk cycles.
+The other north pins stand either side of the center column's middle. The
+three clocks are asynchronous to each other. Port budgets count from the
+mean clock arrival at the port registers, so the block's clock insertion
+delay is not part of them. Each reset is asynchronous at the pin,
+synchronized inside, and must be held for its minimum length: core_rst_n
+and reg_rst_n 60 ns, fabric_rst_n eight fabric_clk cycles.
 
 Streams and register port
 -------------------------
@@ -98,10 +148,243 @@ Scan
 ----
 
 Scan chains 0 to 29 run on core_clk, chain 30 on fabric_clk and chain 31 on
-reg_clk, with scan_en common to all. Chains start at ``scan_in[i]`` and end
-at ``scan_out[i]``. Every chain is stitched with scan flops that have only an
-inverted output, so the data shifted out of a chain is inverted at each flop
-that the chain passes through; the chain report lists each chain's length.
+reg_clk, with scan_en common to all. Chain ``i`` starts at ``scan_in[i]``
+and ends at ``scan_out[i]``. Every chain is stitched with scan flops that
+have only an inverted output, so the data shifted out of a chain is
+inverted at each flop that the chain passes through.
+
+The chain lengths in the table come from the scan report of layout run S4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Scan in
+     - Scan out
+     - Length (flops)
+   * - 0
+     - core_clk
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 572
+   * - 1
+     - core_clk
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 573
+   * - 2
+     - core_clk
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 573
+   * - 3
+     - core_clk
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 573
+   * - 4
+     - core_clk
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - 573
+   * - 5
+     - core_clk
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - 573
+   * - 6
+     - core_clk
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - 573
+   * - 7
+     - core_clk
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 573
+   * - 8
+     - core_clk
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+     - 573
+   * - 9
+     - core_clk
+     - ``scan_in[9]``
+     - ``scan_out[9]``
+     - 573
+   * - 10
+     - core_clk
+     - ``scan_in[10]``
+     - ``scan_out[10]``
+     - 573
+   * - 11
+     - core_clk
+     - ``scan_in[11]``
+     - ``scan_out[11]``
+     - 573
+   * - 12
+     - core_clk
+     - ``scan_in[12]``
+     - ``scan_out[12]``
+     - 573
+   * - 13
+     - core_clk
+     - ``scan_in[13]``
+     - ``scan_out[13]``
+     - 573
+   * - 14
+     - core_clk
+     - ``scan_in[14]``
+     - ``scan_out[14]``
+     - 573
+   * - 15
+     - core_clk
+     - ``scan_in[15]``
+     - ``scan_out[15]``
+     - 573
+   * - 16
+     - core_clk
+     - ``scan_in[16]``
+     - ``scan_out[16]``
+     - 573
+   * - 17
+     - core_clk
+     - ``scan_in[17]``
+     - ``scan_out[17]``
+     - 573
+   * - 18
+     - core_clk
+     - ``scan_in[18]``
+     - ``scan_out[18]``
+     - 573
+   * - 19
+     - core_clk
+     - ``scan_in[19]``
+     - ``scan_out[19]``
+     - 573
+   * - 20
+     - core_clk
+     - ``scan_in[20]``
+     - ``scan_out[20]``
+     - 573
+   * - 21
+     - core_clk
+     - ``scan_in[21]``
+     - ``scan_out[21]``
+     - 573
+   * - 22
+     - core_clk
+     - ``scan_in[22]``
+     - ``scan_out[22]``
+     - 573
+   * - 23
+     - core_clk
+     - ``scan_in[23]``
+     - ``scan_out[23]``
+     - 573
+   * - 24
+     - core_clk
+     - ``scan_in[24]``
+     - ``scan_out[24]``
+     - 573
+   * - 25
+     - core_clk
+     - ``scan_in[25]``
+     - ``scan_out[25]``
+     - 573
+   * - 26
+     - core_clk
+     - ``scan_in[26]``
+     - ``scan_out[26]``
+     - 573
+   * - 27
+     - core_clk
+     - ``scan_in[27]``
+     - ``scan_out[27]``
+     - 573
+   * - 28
+     - core_clk
+     - ``scan_in[28]``
+     - ``scan_out[28]``
+     - 573
+   * - 29
+     - core_clk
+     - ``scan_in[29]``
+     - ``scan_out[29]``
+     - 573
+   * - 30
+     - fabric_clk
+     - ``scan_in[30]``
+     - ``scan_out[30]``
+     - 1,058
+   * - 31
+     - reg_clk
+     - ``scan_in[31]``
+     - ``scan_out[31]``
+     - 89
+
+In the shift mode all three clock pins run at 10 ns (100 MHz), with 300 ps
+of setup and 8 ps of hold uncertainty, and scan_en is held at 1, which
+selects the flops' scan inputs and opens every clock gate. Each scan port is
+timed on the clock of its chain: bits 0 to 29 of scan_in and scan_out on
+core_clk, bit 30 on fabric_clk and bit 31 on reg_clk. Every input and
+output, the scan ports included, has an external delay of at most 5 ns and
+at least 0 ns, counted from the mean clock arrival at the port registers of
+its clock. The reset pins keep their functional bound of one period of
+their own clock, and paths between reg_clk and core_clk stay bounded to
+740.7 ps. Neither has a hold check.
+
+Power
+-----
+
+Sign-off computes the power at TT over the power-virus window of the
+testbench workload, and adds to each SRAM instance the estimate that the
+limits give for its macro. The table splits that power into the clock tree,
+the SRAMs and the rest, for sign-off IR run so_s3_home on layout run S3. The
+clock tree is every buffer and clock gate of the core_clk tree as traced
+from its pin, together with the buffers of the fabric_clk and reg_clk trees
+and any other clock gate. The flops' own clock pins count in the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Instances
+     - Power (mW)
+     - At 1.25 times (mW)
+     - Share
+   * - Clock tree
+     - 666
+     - 15.8
+     - 19.8
+     - 10.3%
+   * - SRAMs (estimate)
+     - 13
+     - 44.6
+     - 55.7
+     - 28.9%
+   * - Rest
+     - 232,947
+     - 93.9
+     - 117.3
+     - 60.8%
+   * - Total
+     - 233,626
+     - 154.3
+     - 192.8
+     - 100%
+
+The SRAM row is an estimate. Of its 44.6 mW, 28.6 mW is the limits'
+per-SRAM estimate that sign-off adds and 16.0 mW comes from the macros'
+views. The column at 1.25 times is the power at which the IR limits above
+are set. You can split another sign-off run's power in the same way:
+
+.. code-block:: text
+
+   scripts/power_split.py --power build/<run>/power \
+       --limits signoff/path_stepper.limits.toml \
+       --clock-cells <core_clk cell list of the same layout>
 
 Hand-off views
 --------------
@@ -117,8 +400,8 @@ Hand-off views
      - the SRAMs are the kit's abstracts
    * - Abstract
      - ``path_stepper.lef``
-     - M1 to M7 blocked inside, real shapes within 2 um of the edges; VDD
-       and VSS pins on M9
+     - M1 to M7 blocked inside with real shapes within 2 um of the edges,
+       VDD and VSS pins on M9
    * - Timing models
      - ``path_stepper_SS.lib``, ``path_stepper_FF.lib``
      - one corner each, written from the functional constraints with
@@ -133,10 +416,21 @@ Hand-off views
      - ``path_stepper_func.sdc``, ``path_stepper_shift.sdc``
      - they source the sign-off command's ``sdc.tcl`` for the port budgets
 
-The timing models leave out the exceptions that have ``-to`` or
-``-through``: the scan outputs' bounds and the bounds between reg_clk and
-core_clk. They are therefore tighter than the block on those paths. Their
-``scan_en`` arcs are longer than a core_clk period, so hold ``scan_en``
-static in functional mode at the top, as the block's own sign-off does.
-The SRAMs have typical timing views only, so paths at SRAM pins are
-estimates at both corners.
+The timing models' ``scan_en`` arcs are longer than a core_clk period, so
+hold ``scan_en`` static in functional mode at the top, as the block's own
+sign-off does.
+
+What was not checked
+--------------------
+
+- Sign-off's DRC deck runs on a sample of windows drawn at random, not on
+  the whole die.
+- The SRAMs have typical timing views only and estimated power. Paths at
+  SRAM pins are therefore estimates at both corners, and so is every IR
+  figure, since each includes the SRAM power estimates.
+- The kit has no antenna rules, so antennas were not checked, at the SRAM
+  pins or anywhere else.
+- The timing models leave out the exceptions that have ``-to`` or
+  ``-through``, which are the scan outputs' bounds and the bounds between
+  reg_clk and core_clk. The models are therefore tighter than the block on
+  those paths.

@@ -388,44 +388,60 @@ low, and the chains are stitched after placement.
 Floorplan
 ---------
 
-The block is a rectangle 400.0 um wide (east-west) and 140.0 um tall, frozen
+The block is a rectangle 350.0 um wide (east-west) and 140.0 um tall, frozen
 at RTL freeze. The core height is set by the SRAM columns and the bus band:
 a 46.8 um path bank on the north edge, another on the south edge, the 36 um
 band of the through bus between them and 2 um on either side of the band
-make 133.6 um. The core is 395.6 x 133.92 um. It starts 2.16 um inside the
+make 133.6 um. The core is 345.6 x 133.92 um. It starts 2.16 um inside the
 die's west, east and south edges, and its height is a multiple of 2.16 um so
 that the north-edge SRAMs' pins stay on the M4 tracks, which leaves 3.92 um
 at the north edge.
-At three lanes synthesis gives 24,076 um2 of cells and SRAM (12,512 um2 of
-it SRAM), which at the 55% starting utilization and 2.5:1 would be a core of
-about 331 x 132 um, so the height rule binds first. The width is then
-rounded up to 400 um, four periods of the 100 um VDD/VSS bump pattern, so
-that every copy in an east-west row of abutted blocks sees the bumps at the
-same positions and polarities as the one signed off. The utilization at the
-floorplan falls to about 45%, which leaves the through bus and the lanes'
-wiring room on the layers that the power grid shares with them.
+
+At three lanes synthesis gives 24,421 um2 of cells and SRAM (12,513 um2 of
+it SRAM). At the 55% starting utilization that is a core of 44,400 um2,
+about 332 x 134 um, in a die of about 336 x 140 um (2.4:1). The width is rounded up
+to 350 um, the next multiple of the 50 um bump pitch, so that every copy sits
+on the chip's bump grid. That gives 52.8% at the floorplan and 2.5:1.
+A 400 um die, four periods of the VDD/VSS checkerboard, would give every
+copy in a row the same bump polarity, but it costs an eighth of the area of
+each copy in the accelerator. At 350 um (seven pitches) neighbouring copies
+see VDD and VSS swapped, so both polarities are signed off (see Power grid
+and IR drop).
 
 - Lanes are vertical slices, west to east, mirrored about the center
   column, which holds the sequencers, registers, output merge and shared
   tables. With an odd LANES the middle lane stands just east of the center
-  column, oriented like the eastern lanes.
+  column, oriented like the eastern lanes. The center column is 88.9 um
+  wide, set by the drift and factor tables and the prices pins between them
+  on the south edge, and each lane slice is 85.6 um wide.
+- The placer does not fence the lanes, and their logic spreads into the
+  center column. On layout run S1 the cell density of the free area was
+  41.7%, 43.4%, 43.4% and 43.6% in lane 0, the center column, lane 1 and
+  lane 2 after routing, so no slice is crowded.
 - In each lane the staging RAM and bank 0 stand on the north edge and bank 1
   on the south edge, flush with the edge, on the side of the slice away from
   the center. Their pins (one vertical edge, M4) face the lane's logic, so
-  the western lanes' SRAMs are mirrored.
+  the western lanes' SRAMs are mirrored. The staging RAM, an 8 um gap and
+  bank 0 need 58.0 um, so the outline holds four lanes at most, and the
+  macro stage stops when a lane's SRAMs overrun its slice.
 - The weight tables stand on the north edge at the center, the factor and
   drift tables on the south edge either side of the prices pins.
 - The through bus runs in a horizontal band 36 um tall across the middle
   of the core, on M4 and M6, from y = 51.30 to 87.48 um (centered in the
-  core and snapped to rows, so 36.18 um). No SRAM stands in the band. Its stage-1 flops
-  are fenced into a column 24 um wide at one third of the width and its
-  stage-2 flops at two thirds, so each of the three wire segments is about
-  133 um long. A 30 um band with 14 um columns left global routing short of
-  tracks where the bus enters the columns.
+  core and snapped to rows, so 36.18 um). No SRAM stands in the band. Its
+  stage-1 flops are fenced into a column 24 um wide at one third of the
+  width and its stage-2 flops at two thirds, so each of the three wire
+  segments is about 117 um long. A 30 um band with 14 um columns left global
+  routing short of tracks where the bus enters the columns.
+- The bus input buffers stand in four columns 10 um apart, by bit, from the
+  west edge. Each drives a segment of the bus, and packed at the edge they
+  drew three times the band's mean current there.
 - Pins: normals and the register port at the north center, prices at the
   south center, the bus on M4 and M6 at west and east with bit ``i`` at the
-  same height on both edges, other north and south pins on M5. core_clk and
-  reg_clk enter at the north, fabric_clk at the west.
+  same height on both edges, other north and south pins on M5. reg_clk
+  enters at the north center and fabric_clk at the west. core_clk enters at
+  the north edge's middle (x = 175 um), so that the clock tree's trunk is
+  as long to the west lane as to the east lane.
 - Signals route on M1 to M7. M8 and M9 carry power only.
 
 Budgets
@@ -436,7 +452,7 @@ the tree's insertion delay is not charged to the port. With 740.7 ps and
 22 ps of setup uncertainty, the normals inputs leave 386 ps from the pin to
 the first register (333 ps outside), and the prices outputs 349 ps from the
 last register to the pin (370 ps outside). The through bus leaves 380 ps for
-each 133 um segment (267 ps outside, 20 ps uncertainty). The register port
+each 117 um segment (267 ps outside, 20 ps uncertainty). The register port
 has 5 ns each way of a 10 ns period.
 
 The core_clk tree should stay under about 250 ps of insertion at SS, since
@@ -450,10 +466,15 @@ Power grid and IR drop
 
 Supply enters from bumps on a 50 um grid over the whole block, VDD and VSS
 alternating in a checkerboard centered on the die, landing on M9. On the
-400 x 140 um die the columns stand at x = 25 + 50i um and the rows at
-y = 20 + 50j um from the die's lower-left corner, with VDD where i + j is
-even. Sign-off
-models each bump as feed points on its net's M9 straps under a 16 um pad.
+350 x 140 um die the seven columns stand at x = 25 + 50i um and the three
+rows at y = 20 + 50j um from the die's lower-left corner. At the home
+polarity VDD is where i + j is even (11 VDD and 10 VSS bumps); at the
+swapped polarity, which every other copy in an east-west row sees, VSS is
+(10 VDD and 11 VSS). In the band's row one net has three bumps and the other
+four at either polarity. Sign-off models each bump as feed points on its
+net's M9 straps under a 16 um pad. The whole sign-off run uses the home
+polarity, and its IR check runs again at the swapped polarity with the
+bumps chosen by the configuration's ``polarity`` entry.
 
 The grid runs VDD and VSS in pairs on every layer from M5 up.
 
@@ -479,7 +500,7 @@ The grid runs VDD and VSS in pairs on every layer from M5 up.
      - horizontal
      - 0.288
      - 2.7
-     - outside the bus band only
+     - whole core
    * - M7
      - vertical
      - 0.544
@@ -499,26 +520,19 @@ The grid runs VDD and VSS in pairs on every layer from M5 up.
 
 Signals stop at M7, so M8 and M9 carry power only, at the kit's widest
 strap (2 um) with the 1 um spacing that such straps need. The SRAMs' supply
-pins (M4) are joined by M5 straps over each SRAM. Inside the bus band, where
-M6 is left to the bus, power reaches the rails through the M5 straps and
-four-cut via stacks from M5 to M8 wherever straps of one net cross. The M8
-straps are placed so that none of them straddles an edge of the band (the
-band's edges stand 0.4 um inside the 1 um gaps between M8 straps, and the
-grid script stops if a strap crosses one). The stacks' small M6 and M7 pads
-and the M2 to M5 stacks on the rails are what the bus loses of its M4 and M6
-tracks: a 0.288 um M6 pad every 2.7 um along each of the band's 12 M8 straps
-blocks about 7 M6 tracks a strap, so about 84 of the band's 562 M6 tracks,
-and the rail stacks take 2 M4 tracks a rail pair. The 528 bus bits still fit
-within the remaining M4 and M6 tracks after the router's 25% reserve, and
-layout run L1 routed with no global-route edge short of tracks.
+pins (M4) are joined by M5 straps over each SRAM. The M6 pairs cross the bus
+band too, and the bus's M6 pins stand between them. The band used to keep
+M6 for the bus and joined M5 to M8 by via stacks where straps of one net
+crossed, but the stacks' 2 um M6 pads under every M8 strap blocked those M6
+tracks every 2.7 um anyway, so the M6 pairs cost the bus few tracks. With
+them, the 350 um layouts routed with no global-route edge short of tracks
+(layout runs S2 and S3).
 
 Every clock buffer and clock gate gets its own M5 pair, in the gap between
-regular pairs nearest to it, 7 um long and ending in mid-row. Inside the
-band the pair takes the nearest gap that has no M7 pair above it, since the
-stacks' M7 pads must keep clear of the other net's M7 strap. It meets the
-M6 straps (M8 straps in the band) of both nets, so the buffer's rails reach
-the grid within a few tenths of a micron. The rails carry most of the drop
-that is local to a buffer.
+regular pairs nearest to it, 7 um long and ending in mid-row. It meets the
+M6 straps of both nets, so the buffer's rails reach the grid within a few
+tenths of a micron. The rails carry most of the drop that is local to a
+buffer.
 
 The limit of 3% static drop per rail at 1.25 times the power-virus power is
 2.4% at the power-virus power that sign-off simulates, since static drop is
@@ -533,7 +547,9 @@ that includes them is an estimate.
 
 The first grid (M5 and M6 pairs every 5.4 um, M7 and M8 every 10.8 um,
 1.6 um straps on M8 and M9, nothing joining M5 to the upper layers inside
-the band) gave the "before" drop map. The hot-spot work replaced it with the
-grid above, which is still uniform: the estimate showed the band's missing
-M5 to M8 joints, not the multiplier arrays, as the cause of the worst drop,
-and the stronger uniform grid routed clean. The run records give the figures.
+the band) gave the "before" drop map on the 400 um die. The hot-spot work
+replaced it with the grid above, which is still uniform. On the 350 um die
+the current per bump rises by about 1.14, and the first layout there put two
+clock buffers over the clock-buffer limit at the band's west end, where the
+bus input buffers were packed. M6 through the band and the spread input
+buffers cured that. The run records give the figures.

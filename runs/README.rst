@@ -131,6 +131,30 @@ of each run that decided something.
      - 0 short, 369 in reserve
      - 0
      - \-
+   * - S1, 350 x 140 um die
+     - GDS
+     - +3.0 / 0 at global route
+     - +65.9
+     - +5.3 (flow, both corners)
+     - 0 short, 281 in reserve
+     - 0
+     - \-
+   * - S2, M6 through the band, bus input buffers spread
+     - GDS
+     - +10.0 / 0 at global route
+     - +63.0
+     - +6.6 (flow, both corners)
+     - 0 short, 227 in reserve
+     - 0
+     - \-
+   * - S3 (and S4, identical), core_clk at the die's middle
+     - GDS
+     - +17.2 / 0 at global route
+     - +69.8
+     - +6.0 (flow, both corners)
+     - 0 short, 274 in reserve
+     - 0
+     - \-
 
 The CI steps (``make test``) passed in a clean clone with an empty HOME,
 20 of 20, in 32 minutes (``.ci/run`` on the commit that recorded sign-off
@@ -166,3 +190,4 @@ Records
 - `Core clock skew <clock_skew.rst>`_: runs L1 to L3.
 - `Sign-off run full2 <signoff_full2.rst>`_: the new grid's first sign-off.
 - `Sign-off run full3 <signoff_full3.rst>`_: SIGNOFF PASS on layout run L4.
+- `Closure at the 350 um outline <layout_350.rst>`_: layout runs S1 to S4, the IR and skew work.
