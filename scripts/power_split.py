@@ -6,9 +6,10 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from clock_buffer_drop import read_cells  # noqa: E402
+
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
-TREE_ROLES = ("buffer", "inverter", "gate")
-SINK_ROLES = ("flop", "macro")
 MARGIN = 1.25
 ESTIMATE = re.compile(r"^\s*macro_mw\.([A-Za-z0-9_]+)\s*=\s*([0-9.eE+-]+)\s*(#.*)?$")
 SOURCES = ("cell list", "clkbuf_ name", "clkload name", "u_icg clock gate", "ram_clock_delay buffer")
@@ -49,25 +50,12 @@ def read_estimates(path):
 
 
 # Read the traced clock cells
+# The list also holds every flop and SRAM that the tree clocks, which stay in their own groups.
 def read_clock_cells(path):
-    need_file(path, "clock cell list")
-    cells = set()
-    sinks = 0
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            if not line.strip() or line.startswith("#"):
-                continue
-            fields = line.split()
-            if len(fields) != 7 or fields[2] not in TREE_ROLES + SINK_ROLES:
-                fail(f"{path} line {number} not parsed: {line.strip()}")
-            # Leave the tree's sinks to their own groups, since the list also holds every flop and SRAM it clocks.
-            if fields[2] in SINK_ROLES:
-                sinks += 1
-                continue
-            cells.add(plain(fields[0]))
+    cells, sinks = read_cells(path)
     if not cells:
         fail(f"{path} holds no clock tree cell")
-    return cells, sinks
+    return set(cells), sinks
 
 
 def clock_source(name, listed):
