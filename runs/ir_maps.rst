@@ -2,11 +2,13 @@ IR drop maps
 ============
 
 The maps ``ir_before_VDD.png`` and ``ir_before_VSS.png`` show the static IR
-results of sign-off run full1 (``build/signoff/full1/ir``). They are
-generated files, written by ``scripts/ir_map.py`` with the die taken from
-``build/signoff/full1/layout/final.def``. Each 1 um
-bin is coloured by the worst cell terminal in it, grey bins hold no cell
-terminal (mostly SRAMs), a red ring marks the worst terminal, and a red line
+results of sign-off run full1, on the first grid and the 400 um die, before
+the hot-spot work. They stay as recorded then: no weaker grid was rebuilt to
+redraw them on the 350 um die. They are generated files, written by
+``scripts/ir_map.py`` from ``build/signoff/full1/ir`` with the die taken
+from ``build/signoff/full1/layout/final.def``. Each 1 um bin is coloured
+by the worst cell terminal in it, grey bins hold no cell terminal (mostly
+SRAMs), a red ring marks the worst terminal, and a red line
 on the scale marks the limit of 2.4% of 0.7 V (16.8 mV). You can redraw them
 with this command::
 
@@ -33,28 +35,31 @@ clock-buffer-drop`` finds all 749 core clock tree cells over the 1.6% limit
 for VDD drop plus VSS rise. The worst is 22.70% (158.9 mV), at the read
 data clock gate of lane 1, bank 0.
 
-After the hot-spot work
------------------------
+After the hot-spot work, at both polarities
+-------------------------------------------
 
-``ir_after_VDD.png`` and ``ir_after_VSS.png`` show sign-off run full3 on
-layout run L4, drawn the same way::
-
-   python3 scripts/ir_map.py --ir-dir build/signoff/full3/ir \
-     --def build/signoff/full3/layout/final.def --out runs/ir_after
+The after maps come from the release run, ``make signoff`` in a clean clone
+of commit eb92f5a on layout S4: ``ir_after_home_VDD.png`` and
+``ir_after_home_VSS.png`` from the whole sign-off run at the home polarity,
+and ``ir_after_swapped_VDD.png`` and ``ir_after_swapped_VSS.png`` from its
+IR check at the swapped polarity. ``make ir-checks`` draws them, the same
+way as the before maps, into build/ir_checks.
 
 .. list-table::
    :header-rows: 1
 
-   * - Rail
-     - Worst
-     - At (um)
-   * - VDD drop
-     - 7.3 mV, 1.05%
-     - (176.5, 13.0), at the drift table's SRAM
-   * - VSS rise
-     - 6.8 mV, 0.97%
-     - (279.3, 76.1), in the bus band by the stage-2 column
+   * - Polarity
+     - VDD drop, worst
+     - VSS rise, worst
+     - Worst clock cell (VDD drop plus VSS rise)
+   * - home
+     - 7.07 mV, 1.01%, at the factor table (159.9, 13.0)
+     - 6.79 mV, 0.97%, at lane 0's staging RAM (10.5, 124.9)
+     - 1.33% (9.3 mV), ``clkbuf_leaf_0_core_clk`` at (250.5, 87.2)
+   * - swapped
+     - 6.99 mV, 1.00%, at lane 0's staging RAM (10.5, 125.3)
+     - 7.02 mV, 1.00%, at the factor table (159.9, 12.6)
+     - 1.29% (9.0 mV), the same cell
 
-No 1 um bin is over the limit on either rail. ``make clock-buffer-drop``
-on the same run finds the 603 core clock tree cells within 1.6%, the worst
-at 1.40% (9.8 mV, ``clkbuf_2_1__f_core_clk``).
+No 1 um bin is over the 2.4% limit on either rail at either polarity, and
+all 604 core clock tree cells are within the 1.6% limit at both.

@@ -2,16 +2,16 @@ name,figure,value
 path_stepper,bench_lane_path_cycles,576
 path_stepper,bench_virus_end_ns,93068
 path_stepper,bench_virus_start_ns,91789
-path_stepper,cell_area_um2,14567.2
-path_stepper,core_area_um2,52979.3
-path_stepper,die_area_um2,56000
+path_stepper,cell_area_um2,14543.4
+path_stepper,core_area_um2,46282.8
+path_stepper,die_area_um2,49000
 path_stepper,excepted_endpoints,460
 path_stepper,exceptions,26
-path_stepper,hold_slack_ns,0.006286
+path_stepper,hold_slack_ns,0.005816
 path_stepper,max_delays_ns,11.4073
 path_stepper,period_ns,0.7407
-path_stepper,power_mw,153.779
-path_stepper,setup_slack_ns,0.014655
+path_stepper,power_mw,154.257
+path_stepper,setup_slack_ns,0.030663
 path_stepper,synth_cells,80031
 path_stepper,timed_endpoints,78630
-path_stepper,wire_length_um,1.02106e+06
+path_stepper,wire_length_um,1.00318e+06
