@@ -85,8 +85,9 @@ clock buffer, counted as VDD drop plus VSS rise, within 1.6% (2% at 1.25
 times). Sign-off's static IR check runs at the home polarity as part of the
 whole sign-off run and again on its own at the swapped polarity. The
 project's clock-buffer supply check then runs on the IR results of both.
-This page does not yet give drop figures for the 350 um outline. The
-package and bump drop above M9 is yours to add.
+In the release run the worst rail was 1.01% (VDD, home polarity) and the
+worst clock cell 1.33% (home polarity); runs/ir_maps.rst gives both rails
+at both polarities. The package and bump drop above M9 is yours to add.
 
 .. list-table::
    :header-rows: 1
@@ -94,19 +95,26 @@ package and bump drop above M9 is yours to add.
    * - Clock
      - Period
      - Pin
+     - Insertion at the port registers, SS / FF
      - Notes
    * - core_clk
      - 740.7 ps
      - north, at the die's middle (x = 175 um)
+     - 244.9 / 159.5 ps
      - setup uncertainty 22 ps, hold 8 ps
    * - fabric_clk
      - 666.6 ps
      - west
+     - 191.3 / 131.7 ps
      - through bus only
    * - reg_clk
      - 10 ns
      - north
+     - 63.3 / 38.4 ps
      - register port
+
+The insertion figures are the mean clock arrival at each clock's port
+registers in the release run, which the port budgets count from.
 
 The other north pins stand either side of the center column's middle. The
 three clocks are asynchronous to each other. Port budgets count from the
@@ -341,7 +349,8 @@ Power
 Sign-off computes the power at TT over the power-virus window of the
 testbench workload, and adds to each SRAM instance the estimate that the
 limits give for its macro. The table splits that power into the clock tree,
-the SRAMs and the rest, for sign-off IR run so_s3_home on layout run S3. The
+the SRAMs and the rest, as ``make power-split`` gave it in the release run
+(layout S4, 154.3 mW, the same as sign-off's power check). The
 clock tree is every buffer and clock gate of the core_clk tree as traced
 from its pin, together with the buffers of the fabric_clk and reg_clk trees
 and any other clock gate. The flops' own clock pins count in the rest.
@@ -378,13 +387,8 @@ and any other clock gate. The flops' own clock pins count in the rest.
 The SRAM row is an estimate. Of its 44.6 mW, 28.6 mW is the limits'
 per-SRAM estimate that sign-off adds and 16.0 mW comes from the macros'
 views. The column at 1.25 times is the power at which the IR limits above
-are set. You can split another sign-off run's power in the same way:
-
-.. code-block:: text
-
-   scripts/power_split.py --power build/<run>/power \
-       --limits signoff/path_stepper.limits.toml \
-       --clock-cells <core_clk cell list of the same layout>
+are set. ``make power-split POWER_SPLIT_DIR=FOLDER`` splits the power of
+another sign-off run in the same way.
 
 Hand-off views
 --------------

@@ -157,20 +157,26 @@ of each run that decided something.
      - \-
 
 The CI steps (``make test``) passed in a clean clone with an empty HOME,
-20 of 20, in 32 minutes (``.ci/run`` on the commit that recorded sign-off
-run full3): the sign-off bench with coverage and mutants, synthesis, the
+20 of 20, in 18 minutes (``.ci/run`` on commit eb92f5a, the release
+layout S4, with the release's ``make signoff`` running beside it on the same
+machine): the sign-off bench with coverage and mutants, synthesis, the
 layout to GDS with its finishing check, the early sign-off on the placed
 DEF, equivalence of the routed netlist, the hand-off views and their check,
-the floorplan and scan check, the reset simulation, the scan shift, the
-SLVT share, the core skew (39.9 ps at SS and 42.8 ps at FF, as on L4), and
-each own check on its bad input. An earlier clean-clone run of the first
-seven steps took 18.5 minutes.
+the floorplan and scan check, the reset simulation, the scan shift of all
+32 chains, the SLVT share (14.50%), the core skew (49.1 ps at SS and 47.8 ps
+at FF, as on S3), and each own check on its bad input. On the 400 um layout
+L4, with the router on 4 threads, the same steps took 32 minutes.
 
-``make signoff`` in the same clean clone rebuilt synthesis, the layout and
-the views, ran the whole sign-off (SIGNOFF PASS, 28 passed; the lock check
-is not applicable outside the project's own folder) and then every own check
-and the IR checks, all passing with the figures of run full3 (IR 1.05% and
-0.97%, worst clock cell 1.40%, skew 39.9 and 42.8 ps), in 87 minutes.
+On the 400 um die, ``make signoff`` in a clean clone rebuilt synthesis, the
+layout and the views, ran the whole sign-off (SIGNOFF PASS, 28 passed) and
+every own and IR check, all passing with the figures of run full3, in 87
+minutes.
+
+The release run is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone
+of commit eb92f5a, beside the project's folder: it rebuilt synthesis, layout
+S4 and the views, ended SIGNOFF PASS with 28 checks passed, passed sign-off's
+IR check at the swapped polarity and every own and IR check, and took 52
+minutes (record: signoff_release.rst).
 
 Layout run lay is r9 with a buffer on every port, built in one pass from a
 clean folder in about five minutes. Sign-off run full1 judged r9.
@@ -191,3 +197,4 @@ Records
 - `Sign-off run full2 <signoff_full2.rst>`_: the new grid's first sign-off.
 - `Sign-off run full3 <signoff_full3.rst>`_: SIGNOFF PASS on layout run L4.
 - `Closure at the 350 um outline <layout_350.rst>`_: layout runs S1 to S4, the IR and skew work.
+- `Release run <signoff_release.rst>`_: SIGNOFF PASS on layout S4 from a clean clone, and the release bars.

@@ -105,3 +105,64 @@ Sign-off
 The limits are 2.4% a rail and 1.6% at a clock cell. The clock-cell figures
 come from the project's check (``make clock-buffer-drop``) on each run's IR
 results. The after maps are ``ir_after_VDD.png`` and ``ir_after_VSS.png``.
+
+The 350 um outline and both polarities
+--------------------------------------
+
+At 350 um the die is seven bump pitches wide, so every other copy in an
+east-west row sees VDD and VSS swapped, and the IR check runs at both
+polarities. The bump count of each net differs by one between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Polarity
+     - VDD bumps
+     - VSS bumps
+     - In the bus band's row, VDD / VSS
+   * - home (VDD where i + j is even)
+     - 11
+     - 10
+     - 3 / 4
+   * - swapped
+     - 10
+     - 11
+     - 4 / 3
+
+The first layout at 350 um (S1) failed the clock-buffer check at the band's
+west end. The cause, the estimates and the fixes (M6 through the band, the
+bus input buffers in four columns) are in the record of layout runs S1 to
+S4. On the release layout the figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Polarity
+     - VDD drop
+     - VSS rise
+     - Worst clock cell
+   * - home
+     - 1.01% (7.07 mV), factor table
+     - 0.97% (6.79 mV), lane 0's staging RAM
+     - 1.33% (9.3 mV)
+   * - swapped
+     - 1.00% (6.99 mV), lane 0's staging RAM
+     - 1.00% (7.02 mV), factor table
+     - 1.29% (9.0 mV)
+
+The figures are from the release run (``make signoff`` in a clean clone of
+commit eb92f5a, layout S4): the whole sign-off run at the home polarity,
+``make ir-swapped`` at the swapped one, and ``make ir-checks`` on both.
+
+The home polarity binds for VDD and for the clock cells, and the swapped
+polarity for VSS, each by less than 0.05 percentage points. The net with
+fewer bumps does not decide it. Both rails are worst at two SRAMs that stand
+between bump columns of both nets: the factor table at x = 160 um on the
+south edge lies 35 um from the bottom row's bump at x = 125 um and 15 um
+from the one at x = 175 um, and lane 0's staging RAM in the north-west
+corner likewise. At the home polarity the farther bump of the factor table
+is VDD, so its VDD drop is the larger, and at the swapped polarity the
+farther one is VSS. The worst clock cell, beside stage column 2 at
+(250.5, 87.2) um, sits between the band row's bumps at x = 225 and 275 um,
+one of each net at either polarity, so its sum changes little. The margin
+left is 1.4 percentage points a rail and 0.27 at the worst clock cell.
