@@ -164,7 +164,9 @@ layout to GDS with its finishing check, the early sign-off on the placed
 DEF, equivalence of the routed netlist, the hand-off views and their check,
 the floorplan and scan check, the reset simulation, the scan shift of all
 32 chains, the SLVT share (14.50%), the core skew (49.1 ps at SS and 47.8 ps
-at FF, as on S3), and each own check on its bad input. On the 400 um layout
+at FF, as on S3), and each own check on its bad input. On commit ca678e5,
+which adds only the release's record and documents, the same steps passed
+20 of 20 in 17 minutes with nothing else running. On the 400 um layout
 L4, with the router on 4 threads, the same steps took 32 minutes.
 
 On the 400 um die, ``make signoff`` in a clean clone rebuilt synthesis, the
