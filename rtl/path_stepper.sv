@@ -1,6 +1,12 @@
 // Path stepper top level
+
+// The lane count of a build: the three-lane level leaves the macro undefined, and the four-lane level's design file sets it to 4.
+`ifndef PATH_STEPPER_LANES
+`define PATH_STEPPER_LANES 3
+`endif
+
 module path_stepper #(
-  parameter int LANES = 3
+  parameter int LANES = `PATH_STEPPER_LANES
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

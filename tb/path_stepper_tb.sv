@@ -169,6 +169,8 @@ module path_stepper_tb;
   logic [277:0] out_beat_last = '0;
   longint group_start_cycle [0:MAX_GROUPS-1];
   realtime group_start_time [0:MAX_GROUPS-1];
+  int paths_done = 0;
+  int group_start_paths [0:MAX_GROUPS-1];
   bit abort_run = 1'b0;
 
   task automatic note(string message);
@@ -398,8 +400,10 @@ module path_stepper_tb;
         if (out_index % (64 * lanes) == 0) begin
           group_start_cycle[out_index / (64 * lanes)] = core_cycle;
           group_start_time[out_index / (64 * lanes)] = $realtime;
+          group_start_paths[out_index / (64 * lanes)] = paths_done;
         end
         check_price(out_index);
+        if (out_beat_last[261:256] == 6'd63) paths_done++;
         out_index++;
         last_progress = core_cycle;
       end
@@ -663,6 +667,7 @@ module path_stepper_tb;
 
   task automatic arm_run();
     for (int g = 0; g < MAX_GROUPS; g++) group_start_cycle[g] = 0;
+    paths_done = 0;
     in_total = case_beats;
     in_limit = case_beats;
     in_taken = 0;
@@ -717,6 +722,28 @@ module path_stepper_tb;
     cycles = int'((group_start_cycle[case_groups-1] - group_start_cycle[first] + (case_groups - first - 2)) / (case_groups - first - 1));
     note($sformatf("%s: %0d cycles a group from group %0d, worst %0d", what, cycles, first, worst));
     if (cycles > GROUP_CYCLES) fail($sformatf("%s: %0d cycles a group, above %0d", what, cycles, GROUP_CYCLES));
+  endtask
+
+  // Paths are counted at their step 63 beat, over the window of check_rate,
+  // so that the figure does not just restate the group rate.
+  task automatic check_path_rate(string what, int group_cycles, output int cycles);
+    int first;
+    int last;
+    int paths;
+    int limit;
+    longint span;
+    first = steady_group();
+    last = case_groups - 1;
+    paths = group_start_paths[last] - group_start_paths[first];
+    if (paths < 1) fail($sformatf("%s: no path ended between groups %0d and %0d", what, first, last));
+    span = group_start_cycle[last] - group_start_cycle[first];
+    cycles = int'((span + paths - 1) / paths);
+    limit = (GROUP_CYCLES + lanes - 1) / lanes;
+    note($sformatf("%s: %0d cycles a path over %0d paths, %0d lanes, %0d a group", what, cycles, paths, lanes, group_cycles));
+    if (cycles * lanes - group_cycles >= lanes || group_cycles - cycles * lanes >= lanes) begin
+      fail($sformatf("%s: %0d cycles a path over %0d lanes disagrees with %0d a group", what, cycles, lanes, group_cycles));
+    end
+    if (cycles > limit) fail($sformatf("%s: %0d cycles a path, above %0d", what, cycles, limit));
   endtask
 
   // Resets
@@ -788,6 +815,7 @@ module path_stepper_tb;
 
   task automatic test_workload();
     int cycles;
+    int path_cycles;
     load_case("virus");
     bus_mode = BUS_TOGGLE;
     in_gap_percent = 0;
@@ -798,6 +826,8 @@ module path_stepper_tb;
     $display("FIGURE lane_path_cycles %0d", cycles);
     $display("FIGURE virus_start_ns %0d", longint'(group_start_time[steady_group()]));
     $display("FIGURE virus_end_ns %0d", longint'(group_start_time[case_groups-1]));
+    check_path_rate("virus", cycles, path_cycles);
+    $display("FIGURE path_cycles %0d", path_cycles);
     finish_run();
   endtask
 
@@ -1356,6 +1386,7 @@ module path_stepper_tb;
 
     reset_all();
     read_id();
+    $display("FIGURE lanes %0d", lanes);
     test_go = 1'b1;
     wait (test_done);
 
