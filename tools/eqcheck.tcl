@@ -36,7 +36,7 @@ foreach ram {fakeram7_64x256 fakeram7_128x64 fakeram7_64x28} {
 }
 
 # Write the reference without the scan outputs, which the RTL ties low
-set command [list gatesyn ref --top path_stepper -G LANES=[dict get $options lanes] \
+set command [list gatesyn ref --top path_stepper -D PATH_STEPPER_LANES=[dict get $options lanes] \
   --remove-port scan_out --findings $work/in/ref.findings -o $work/in/ref.v]
 foreach lib $libs {
   lappend command --lib $lib

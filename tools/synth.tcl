@@ -48,7 +48,7 @@ foreach ram $rams {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQNx*_* DFFASRHQNx1_* DHLx*_* DLLx*_* SDF*_*}
 
 # Read the RTL
-read_rtl -top path_stepper -parameter LANES=$lanes {*}$rtl_files
+read_rtl -top path_stepper -define PATH_STEPPER_LANES=$lanes {*}$rtl_files
 
 # Keep every register under its RTL name and polarity for the equivalence checks
 set_register_policy keep

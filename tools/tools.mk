@@ -21,10 +21,10 @@ pnr_command = $(PNR_TOOL) -no_init -no_splash -threads $(PNR_THREADS) -exit -log
 
 # Simulation
 SIM_TOOL := poppy
-sim_command = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --threads 4 --cache $(SIM_DIR)/cache $(4)
+sim_command = $(SIM_TOOL) sim $(addprefix -D ,$(RTL_DEFINES)) -f $(1) --top $(2) --seed $(3) --threads 4 --cache $(SIM_DIR)/cache $(4)
 
 # Four-state reset simulation, with the sources and plusargs appended
-reset_sim_command = $(SIM_TOOL) sim --top path_stepper_reset_tb --seed 1 --threads 4 --cache $(SIM_DIR)/cache
+reset_sim_command = $(SIM_TOOL) sim $(addprefix -D ,$(RTL_DEFINES)) --top path_stepper_reset_tb --seed 1 --threads 4 --cache $(SIM_DIR)/cache
 
 # Equivalence
 EQUIV_THREADS ?= 4
