@@ -4,31 +4,53 @@ SHELL := bash
 .SHELLFLAGS := -o pipefail -ec
 .DEFAULT_GOAL := all
 
-LANES ?= 3
 PYTHON ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
+
+# Levels
+# The three-lane block keeps the build folders that it always had, and the four-lane derivative builds beside it.
+# The RTL takes its lane count from a macro, which every synthesis, simulation and equivalence run of a level defines.
+LEVEL ?= path_stepper
+LEVELS := path_stepper path_stepper_lanes4
+BUILD_DIR_path_stepper := build
+BUILD_DIR_path_stepper_lanes4 := build/lanes4
+ifeq ($(LEVEL),path_stepper)
+LANES ?= 3
+DESIGN_FILE := design.json
+SIGNOFF_JOBS ?= 8
+else ifeq ($(LEVEL),path_stepper_lanes4)
+LANES ?= 4
+DESIGN_FILE := designs/path_stepper_lanes4.json
+# Sign-off's memory grows with the cell count, and 8 jobs no longer fit at four lanes.
+SIGNOFF_JOBS ?= 4
+else
+$(error LEVEL is $(LEVEL), not one of $(LEVELS))
+endif
+BUILD_DIR := $(BUILD_DIR_$(LEVEL))
+export LEVEL
+RTL_DEFINES := PATH_STEPPER_LANES=$(LANES)
 
 include tools/tools.mk
 
 # Design files
-design_list = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))$(1)))")
+design_list = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))$(1)))")
 RTL_FILES := $(call design_list,['files'])
 BENCH_FILES := $(call design_list,['bench']['files'])
-BENCH_TOP := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['bench']['top'])")
+BENCH_TOP := $(shell $(PYTHON) -c "import json; print(json.load(open('$(DESIGN_FILE)'))['bench']['top'])")
 MODEL_FILES := $(wildcard model/*.py)
 SIM_MODELS := $(wildcard sim/*.sv)
 FUNC_SDC := constraints/path_stepper_func.sdc
 SHIFT_SDC := constraints/path_stepper_shift.sdc
-SIGNOFF_CONFIG := signoff/path_stepper.toml
-SIGNOFF_JOBS ?= 8
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SIGNOFF_LIMITS := signoff/$(LEVEL).limits.toml
 
 # Build folders
-SYNTH_DIR := build/synth
+SYNTH_DIR := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/path_stepper.v
-SIM_DIR := build/sim
-EQUIV_DIR := build/equiv
-LAYOUT_DIR := build/layout
-STAMP_DIR := build/stamps
+SIM_DIR := $(BUILD_DIR)/sim
+EQUIV_DIR := $(BUILD_DIR)/equiv
+LAYOUT_DIR := $(BUILD_DIR)/layout
+STAMP_DIR := $(BUILD_DIR)/stamps
 
 # Layout stages, from the flow's own rules
 export NETLIST := $(SYNTH_NETLIST)
@@ -44,19 +66,19 @@ include flow/views.mk
 include scripts/scan_shift.mk scripts/clock_checks.mk scripts/ir_checks.mk
 OWN_CHECKS := floorplan-check reset-sim scan-shift slvt-share core-skew
 # Each own check must reject a bad input
-CHECK_FAILS := floorplan-check-fails layout-check-fails reset-sim-fails scan-shift-fails slvt-share-fails core-skew-fails \
+CHECK_FAILS := designs-check-fails floorplan-check-fails layout-check-fails reset-sim-fails scan-shift-fails slvt-share-fails core-skew-fails \
   clock-buffer-drop-fails views-check-fails
 # The checks on sign-off's static IR results, at each bump polarity
 IR_CHECKS := ir-checks power-split
-SIGNOFF_DIR := build/signoff/path_stepper
-SWAPPED_DIR := build/signoff_swapped
+SIGNOFF_DIR := build/signoff/$(LEVEL)
+SWAPPED_DIR := $(BUILD_DIR)/signoff_swapped
 SIGNOFF_ARGS ?=
 
 # Write a content sum of files and settings to a stamp that changes only when the sum does
 content_stamp = mkdir -p $(dir $(1)) && { echo '$(3)'; sha256sum $(2); } > $(1).new \
   && { cmp -s $(1).new $(1) || mv $(1).new $(1); } && rm -f $(1).new
 
-.PHONY: all model cases rom bumps sim reset-sim reset-sim-fails synth equiv early bench test signoff ir-swapped ir-checks versions FORCE
+.PHONY: all model cases rom designs designs-check designs-check-fails bumps sim reset-sim reset-sim-fails synth equiv early bench test test-level signoff ir-swapped ir-checks versions FORCE
 
 all: synth
 
@@ -71,15 +93,34 @@ rom:
 cases:
 	$(PYTHON) model/gen_cases.py
 
+# The four-lane design file, written from design.json
+LEVEL_DESIGN := $(PYTHON) scripts/level_design.py --level path_stepper_lanes4 --out designs/path_stepper_lanes4.json
+designs:
+	$(LEVEL_DESIGN)
+
+designs-check:
+	$(LEVEL_DESIGN) --check
+
+# The same check must reject a design file that a changed design.json no longer gives
+designs-check-fails:
+	mkdir -p $(BUILD_DIR)/designs_check_fails
+	$(PYTHON) -c "import json; d = json.load(open('design.json')); d['files'] = d['files'][:-1]; \
+	  json.dump(d, open('$(BUILD_DIR)/designs_check_fails/design.json', 'w'), indent=2)"
+	if $(LEVEL_DESIGN) --check --base $(BUILD_DIR)/designs_check_fails/design.json; then \
+	  echo "The design file check passed a design.json with a file left out"; exit 1; \
+	else \
+	  echo "The design file check rejected the changed design.json, as it must"; \
+	fi
+
 # Bump feed points from the die and M9 straps of the power grid, at both polarities of the checkerboard
 BUMP_POLARITIES := home swapped
 bumps: $(POWER_GRID_DEF)
 	for polarity in $(BUMP_POLARITIES); do \
-	  tclsh scripts/bumps.tcl -polarity $$polarity $(POWER_GRID_DEF) > signoff/path_stepper.power.$$polarity.toml.new; \
-	  mv signoff/path_stepper.power.$$polarity.toml.new signoff/path_stepper.power.$$polarity.toml; \
+	  tclsh scripts/bumps.tcl -polarity $$polarity $(POWER_GRID_DEF) > signoff/$(LEVEL).power.$$polarity.toml.new; \
+	  mv signoff/$(LEVEL).power.$$polarity.toml.new signoff/$(LEVEL).power.$$polarity.toml; \
 	done
 
-# Testbench runs in the simulator, one for each run of design.json
+# Testbench runs in the simulator, one for each run of the design file
 $(SIM_DIR)/files.f: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $@.new
@@ -87,7 +128,7 @@ $(SIM_DIR)/files.f: FORCE
 	@rm -f $@.new
 
 sim: $(SIM_DIR)/files.f
-	$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(SIM_DIR)/runs.txt
+	$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(DESIGN_FILE)'))['bench']['plusargs']))" > $(SIM_DIR)/runs.txt
 	passed=0; failed=0; \
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
@@ -116,7 +157,7 @@ reset-sim-fails:
 
 # Synthesis
 $(STAMP_DIR)/synth.sum: FORCE
-	@$(call content_stamp,$@,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,lanes=$(LANES) vts=$(SYNTH_VTS))
+	@$(call content_stamp,$@,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,lanes=$(LANES) defines=$(RTL_DEFINES) vts=$(SYNTH_VTS))
 
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sum
 	rm -rf $(SYNTH_DIR)
@@ -161,7 +202,7 @@ ir-checks:
 	for entry in home=$(SIGNOFF_DIR) swapped=$(SWAPPED_DIR); do \
 	  polarity=$${entry%%=*}; dir=$${entry#*=}; \
 	  echo "=== IR checks at $$polarity polarity, from $$dir"; \
-	  $(MAKE) --no-print-directory -k clock-buffer-drop ir-maps IR_DIR=$$dir/ir IR_MAP_PREFIX=build/ir_checks/$${polarity} || status=1; \
+	  $(MAKE) --no-print-directory -k clock-buffer-drop ir-maps IR_DIR=$$dir/ir IR_MAP_PREFIX=$(IR_CHECK_DIR)/$${polarity} || status=1; \
 	done; \
 	exit $$status
 
@@ -176,26 +217,47 @@ signoff:
 	exit $$status
 
 # Continuous integration
-TEST_STEPS := bench synth layout early equiv views views-check $(OWN_CHECKS) $(CHECK_FAILS)
+# Both levels run side by side, each in its own build folder, with pinned thread counts that together fit the machine.
+TEST_STEPS_path_stepper := designs-check bench synth layout early equiv views views-check $(OWN_CHECKS) $(CHECK_FAILS)
+TEST_STEPS_path_stepper_lanes4 := bench synth layout early equiv floorplan-check reset-sim
+TEST_THREADS_path_stepper := PNR_THREADS=6 SIGNOFF_JOBS=8
+TEST_THREADS_path_stepper_lanes4 := PNR_THREADS=8 SIGNOFF_JOBS=4
 
-# A step that fails is a miss, unless signoff/pending lists it by its target name with the reason
-test:
-	mkdir -p build
+# A step that fails is a miss, unless signoff/pending lists it as LEVEL/STEP with the reason
+test-level:
+	mkdir -p $(BUILD_DIR)
 	passed=0; failed=0; pending=0; failures=""; \
-	for step in $(TEST_STEPS); do \
+	for step in $(TEST_STEPS_$(LEVEL)); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then \
 	    passed=$$((passed + 1)); echo "=== $$step passed"; \
-	  elif grep -q "^$$step " signoff/pending; then \
-	    pending=$$((pending + 1)); echo "=== $$step FAILED, listed in signoff/pending: $$(grep "^$$step " signoff/pending | cut -c38-)"; \
+	  elif grep -q "^$(LEVEL)/$$step " signoff/pending; then \
+	    pending=$$((pending + 1)); echo "=== $$step FAILED, listed in signoff/pending: $$(awk '$$1 == "$(LEVEL)/'$$step'" { $$1 = ""; print }' signoff/pending)"; \
 	  else \
 	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "=== $$step FAILED"; \
 	  fi; \
 	done; \
-	echo "$$passed $$failed" > build/test.counts; \
-	[ -z "$$failures" ] || echo "Failed steps:$$failures"; \
-	echo "$$passed passed, $$failed failed, $$pending failed and listed in signoff/pending"; \
+	echo "$$passed $$failed" > $(BUILD_DIR)/test_level.counts; \
+	[ -z "$$failures" ] || echo "Failed steps of $(LEVEL):$$failures"; \
+	echo "$(LEVEL): $$passed passed, $$failed failed, $$pending failed and listed in signoff/pending"; \
 	[ $$failed -eq 0 ]
+
+# Run every level's steps at once, each level's lines marked with its name
+test:
+	mkdir -p $(foreach level,$(LEVELS),$(BUILD_DIR_$(level)))
+	rm -f $(foreach level,$(LEVELS),$(BUILD_DIR_$(level))/test_level.counts)
+	pids=""; \
+	$(foreach level,$(LEVELS),{ $(MAKE) --no-print-directory test-level LEVEL=$(level) $(TEST_THREADS_$(level)) 2>&1 \
+	  | sed -u "s/^/$(level)| /"; } & pids="$$pids $$!"; ) \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	passed=0; failed=0; \
+	for counts in $(foreach level,$(LEVELS),$(BUILD_DIR_$(level))/test_level.counts); do \
+	  if [ -s $$counts ]; then read -r level_passed level_failed < $$counts; else level_passed=0; level_failed=1; fi; \
+	  passed=$$((passed + level_passed)); failed=$$((failed + level_failed)); \
+	done; \
+	echo "$$passed $$failed" > build/test.counts; \
+	echo "All levels: $$passed passed, $$failed failed"; \
+	[ $$status -eq 0 ] && [ $$failed -eq 0 ]
 
 versions:
 	$(tool_versions)

@@ -68,14 +68,14 @@ floorplan-check-fails:
 
 # The finishing stage's layout check must reject a layout whose nets are not routed
 layout-check-fails: $(LAYOUT_DIR)/11_global_route.odb
-	rm -rf build/layout_check_fails
-	mkdir -p build/layout_check_fails
-	cp $(LAYOUT_DIR)/11_global_route.odb build/layout_check_fails/12_route.odb
-	if LAYOUT_DIR=build/layout_check_fails $(call pnr_command,flow/finish.tcl,build/layout_check_fails/13_finish.log) \
-	    > build/layout_check_fails/run.txt 2>&1; then \
+	rm -rf $(BUILD_DIR)/layout_check_fails
+	mkdir -p $(BUILD_DIR)/layout_check_fails
+	cp $(LAYOUT_DIR)/11_global_route.odb $(BUILD_DIR)/layout_check_fails/12_route.odb
+	if LAYOUT_DIR=$(BUILD_DIR)/layout_check_fails $(call pnr_command,flow/finish.tcl,$(BUILD_DIR)/layout_check_fails/13_finish.log) \
+	    > $(BUILD_DIR)/layout_check_fails/run.txt 2>&1; then \
 	  echo "The layout check passed a layout without detailed routing"; exit 1; \
-	elif grep -q 'the finished layout fails: .*unrouted nets' build/layout_check_fails/run.txt; then \
+	elif grep -q 'the finished layout fails: .*unrouted nets' $(BUILD_DIR)/layout_check_fails/run.txt; then \
 	  echo "The layout check rejected the unrouted layout, as it must"; \
 	else \
-	  echo "The layout check failed the unrouted layout for another reason, see build/layout_check_fails/run.txt"; exit 1; \
+	  echo "The layout check failed the unrouted layout for another reason, see $(BUILD_DIR)/layout_check_fails/run.txt"; exit 1; \
 	fi

@@ -31,10 +31,20 @@ set corners {slow SS fast FF}
 set top path_stepper
 
 # Floorplan
-# The outline is frozen at 350 x 140 um. The core must hold a 46.8 um bank on each edge, the 36 um bus band and 2 um on either side of the band (133.6 um), so the die is 140 um tall with the core margin around it.
-# 55% utilization at 140 um gives a width of about 336 um, rounded up to 350 um, the next multiple of the 50 um bump pitch: about 53% at floorplan.
-# 350 um is seven bump pitches, so every other copy in an east-west row sees VDD and VSS swapped, and both polarities are signed off.
-set die_size {350.0 140.0}
+# Each level has its own frozen outline, and the make variable LEVEL names the level.
+# The three-lane block: 55% utilization at 140 um gives a width of about 336 um, rounded up to 350 um, the next multiple of the 50 um bump pitch (about 53% at floorplan).
+# The four-lane derivative: 55% of its cells and SRAMs gives a core of about 56,200 um2, and at the 50 um bump pitch 400 x 150 um (54% at floorplan) is the nearest outline.
+# At 350 um, seven bump pitches, every other copy in an east-west row sees VDD and VSS swapped. At 400 um a whole row sees one polarity, and a row stacked an odd number of pitches away sees the other. Both polarities are signed off at both levels.
+# The core must hold a 46.8 um bank on each edge, the 36 um bus band and 2 um on either side of the band (133.6 um), so neither die is less than 140 um tall.
+set outlines {
+  path_stepper        {350.0 140.0}
+  path_stepper_lanes4 {400.0 150.0}
+}
+if {![info exists ::env(LEVEL)] || ![dict exists $outlines $::env(LEVEL)]} {
+  error "LEVEL must name one of the levels: [dict keys $outlines]"
+}
+set level $::env(LEVEL)
+set die_size [dict get $outlines $level]
 set core_margin 2.16
 set bank_height 46.8
 set bus_band_height 36.0
@@ -74,6 +84,15 @@ set bus_column_width 24.0
 # The bus input buffers stand in columns this far apart, by bit
 set bus_input_columns 4
 set bus_input_column_step 10.0
+
+# Lane output buffers
+# Each lane's output buffer is written 31 bits at a time by its lane and read 256 bits wide by the output merge at the prices pins, so the placer packs every lane's buffer beside the merge, in one slice.
+# At four lanes the buffers of each side's lanes are fenced into the slice next to the center column on their side, so that every buffer stays in or next to its own lane's slice.
+# The released three-lane layout keeps its placement.
+set output_buffer_fences [dict get {path_stepper 0 path_stepper_lanes4 1} $level]
+set output_buffer_pattern {^g_lane\W*(\d+)\W*u_lane\.u_back\.u_buffer\.}
+set output_buffer_fence_width 36.0
+set output_buffer_fence_density 0.5
 
 # Taps
 set tap_master TAPCELL_ASAP7_75t_R

@@ -1,6 +1,6 @@
 # Hand-off views
 
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 FUNC_SDC ?= constraints/path_stepper_func.sdc
 SHIFT_SDC ?= constraints/path_stepper_shift.sdc
 VIEW_SLOW := SS

@@ -1,7 +1,7 @@
 # Bump feed points at one polarity of the checkerboard
-# tclsh scripts/bumps.tcl [-polarity home|swapped] DEF > signoff/path_stepper.power.POLARITY.toml
-# tclsh scripts/bumps.tcl [-polarity home|swapped] -estimate WIDTH HEIGHT > signoff/path_stepper.power.POLARITY.toml
-# At home polarity the bump in the die's lower-left corner is VDD; the swapped polarity is what every other copy in an east-west row sees, since the 350 um die is seven bump pitches wide.
+# tclsh scripts/bumps.tcl [-polarity home|swapped] DEF > signoff/LEVEL.power.POLARITY.toml
+# tclsh scripts/bumps.tcl [-polarity home|swapped] -estimate WIDTH HEIGHT > signoff/LEVEL.power.POLARITY.toml
+# At home polarity the bump in the die's lower-left corner is VDD. The swapped polarity is what every other copy in an east-west row of the 350 um die sees (seven bump pitches), and what a row stacked an odd number of pitches away sees.
 
 set bump_pitch 50.0
 set pad_size 16.0

@@ -1,9 +1,9 @@
 # Clock skew and threshold share checks
 
-CLOCK_CHECKS_DIR ?= build/clock_checks
+CLOCK_CHECKS_DIR ?= $(BUILD_DIR)/clock_checks
 CORE_SKEW_DB ?= $(LAYOUT_DIR)/13_finish.odb
-CORE_SKEW_SPEF_SS ?= build/handoff/path_stepper_SS.spef
-CORE_SKEW_SPEF_FF ?= build/handoff/path_stepper_FF.spef
+CORE_SKEW_SPEF_SS ?= $(HANDOFF_DIR)/path_stepper_SS.spef
+CORE_SKEW_SPEF_FF ?= $(HANDOFF_DIR)/path_stepper_FF.spef
 CORE_SKEW_SDC ?= constraints/path_stepper_func.sdc
 CORE_SKEW_LIMIT ?= 60
 CORE_SKEW_RAMS ?= $(shell expr 3 \* $(LANES) + 4)

@@ -1,7 +1,7 @@
 # Static IR checks
 
-IR_DIR ?= build/signoff/path_stepper/ir
-IR_CHECK_DIR ?= build/ir_checks
+IR_DIR ?= $(SIGNOFF_DIR)/ir
+IR_CHECK_DIR ?= $(BUILD_DIR)/ir_checks
 CLOCK_CELLS_DB ?= $(LAYOUT_DIR)/13_finish.odb
 CLOCK_CELLS_DEF ?=
 CLOCK_CELLS_LIST ?= $(IR_CHECK_DIR)/core_clk_cells.txt
@@ -41,16 +41,16 @@ ir-maps:
 # Static drop estimate on a saved stage at both bump polarities, with the instance powers of an earlier sign-off run
 # It ranks floorplans and grids before sign-off and judges nothing: its clock-cell figures are printed, not checked.
 IR_ESTIMATE_STAGE ?= 13_finish
-IR_ESTIMATE_POWER ?= build/signoff/path_stepper/power/instances.tsv
-IR_ESTIMATE_DIR ?= build/ir_estimate
+IR_ESTIMATE_POWER ?= $(SIGNOFF_DIR)/power/instances.tsv
+IR_ESTIMATE_DIR ?= $(BUILD_DIR)/ir_estimate
 IR_ESTIMATE_EDIT ?=
 .PHONY: ir-estimate
 ir-estimate:
 	@mkdir -p $(IR_ESTIMATE_DIR)
 	for polarity in $(BUMP_POLARITIES); do \
 	  out=$(IR_ESTIMATE_DIR)/$(IR_ESTIMATE_STAGE)_$$polarity; \
-	  IR_STAGE=$(IR_ESTIMATE_STAGE) IR_POWER=$(IR_ESTIMATE_POWER) IR_BUMPS=signoff/path_stepper.power.$$polarity.toml \
-	    IR_LIMITS=signoff/path_stepper.limits.toml IR_OUT=$$out IR_EDIT=$(IR_ESTIMATE_EDIT) \
+	  IR_STAGE=$(IR_ESTIMATE_STAGE) IR_POWER=$(IR_ESTIMATE_POWER) IR_BUMPS=signoff/$(LEVEL).power.$$polarity.toml \
+	    IR_LIMITS=$(SIGNOFF_LIMITS) IR_OUT=$$out IR_EDIT=$(IR_ESTIMATE_EDIT) \
 	    $(call pnr_command,flow/ir_estimate.tcl,$$out.log) > $$out.out 2>&1 || { tail -n 20 $$out.out; exit 1; }; \
 	  grep -E '^(Instance powers|Net|Worstcase IR drop|Percentage drop)' $$out.out; \
 	  if [ -e $(LAYOUT_DIR)/$(IR_ESTIMATE_STAGE).odb ] && [ "$$(echo $(IR_ESTIMATE_STAGE) | cut -d_ -f1)" -ge 10 ]; then \
@@ -61,8 +61,8 @@ ir-estimate:
 	done
 
 # Power-virus power split into the clock tree, the SRAMs (estimate) and the rest, at sign-off's power and 1.25 times it
-POWER_SPLIT_DIR ?= build/signoff/path_stepper/power
+POWER_SPLIT_DIR ?= $(SIGNOFF_DIR)/power
 .PHONY: power-split
 power-split: clock-tree-cells
-	$(PYTHON) scripts/power_split.py --power $(POWER_SPLIT_DIR) --limits signoff/path_stepper.limits.toml \
+	$(PYTHON) scripts/power_split.py --power $(POWER_SPLIT_DIR) --limits $(SIGNOFF_LIMITS) \
 	  --clock-cells $(CLOCK_CELLS_LIST)

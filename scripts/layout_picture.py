@@ -168,11 +168,13 @@ def main():
             plot[r0:r1, c0:c1] = colour
 
     box(x0, y0, x1, y1, INDEX["core"])
-    if regions:
-        band_bottom = min(values[1] for _, values in regions)
-        band_top = max(values[3] for _, values in regions)
+    columns = [values for name, values in regions if name.startswith("bus_stage")]
+    fences = [values for name, values in regions if not name.startswith("bus_stage")]
+    if columns:
+        band_bottom = min(values[1] for values in columns)
+        band_top = max(values[3] for values in columns)
         box(x0, band_bottom, x1, band_top, INDEX["band"])
-    for _, (left, bottom, right, top) in regions:
+    for left, bottom, right, top in columns:
         box(left, bottom, right, top, INDEX["column"])
 
     counts = {}
@@ -191,6 +193,8 @@ def main():
         unit = unit_of(name)
         counts[unit] = counts.get(unit, 0) + 1
         box(x, y, x + w, y + h, INDEX[unit])
+    for left, bottom, right, top in fences:
+        box(left, bottom, right, top, INDEX["black"], outline=True)
     for left, bottom, right, top, master in macros:
         box(left, bottom, right, top, INDEX["sram"])
         box(left, bottom, right, top, INDEX["sram_edge"], outline=True)
@@ -204,9 +208,11 @@ def main():
     # Legend
     x = 4
     y = height + 6
-    entries = [("lane0", "lane 0"), ("lane1", "lane 1"), ("lane2", "lane 2"), ("center", "center units"),
-               ("bus", "bus stages"), ("clock", "clock tree"), ("other", "unnamed logic"),
+    entries = [("lane0", "lane 0"), ("lane1", "lane 1"), ("lane2", "lane 2"), ("lane3", "lane 3"), ("lane4", "lane 4"),
+               ("center", "center units"), ("bus", "bus stages"), ("clock", "clock tree"), ("other", "unnamed logic"),
                ("sram", "SRAM"), ("band", "bus band"), ("column", "stage column")]
+    if fences:
+        entries.append(("black", "fence outline"))
     for colour, label in entries:
         if colour.startswith("lane") and colour not in counts:
             continue
@@ -225,7 +231,7 @@ def main():
     write_png(options.out, image, colours)
     placed = sum(counts.values())
     print(f"Wrote {options.out}: {width} x {height + LEGEND_HEIGHT} px, {placed} cells, {len(macros)} SRAMs, "
-          f"{len(regions)} stage columns")
+          f"{len(columns)} stage columns, {len(fences)} fences")
 
 
 if __name__ == "__main__":

@@ -1,7 +1,7 @@
 # Scan shift simulation
 
-SCAN_SHIFT_DIR ?= build/scan_shift
-SCAN_SHIFT_FAILS_DIR ?= build/scan_shift_fails
+SCAN_SHIFT_DIR ?= $(BUILD_DIR)/scan_shift
+SCAN_SHIFT_FAILS_DIR ?= $(BUILD_DIR)/scan_shift_fails
 SCAN_SHIFT_NETLIST ?= $(LAYOUT_DIR)/13_finish.v
 SCAN_SHIFT_CHAINS ?= $(LAYOUT_DIR)/scan_chains.rpt
 SCAN_SHIFT_SEED ?= 1
