@@ -54,6 +54,12 @@ layout-picture:
 	$(PYTHON) scripts/layout_picture.py --def $$def $(foreach lef,$(PICTURE_LEFS),--lef '$(lef)') \
 	  --out $(LAYOUT_DIR)/path_stepper.png --title "$${PICTURE_TITLE:-$$def}"
 
+# Placed density by lane slice, and lane registers placed away from their own slice and its neighbours
+.PHONY: slice-density
+slice-density: $(PLACED_DEF)
+	$(PYTHON) scripts/slice_density.py --def $(PLACED_DEF) --floorplan-log $(LAYOUT_DIR)/1_floorplan.log --lanes $(LANES) \
+	  $(foreach lef,$(PICTURE_LEFS),--lef '$(lef)')
+
 # Floorplan and scan targets on the placed design
 floorplan-check: $(PLACED_DEF)
 	CHECK_DEF=$(PLACED_DEF) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
