@@ -340,3 +340,145 @@ Review of the closure changes
        third of the north edge.
      - floorplan check on S3 (pins in the middle third) and 0 router
        violations
+
+Review of the four-lane derivative
+----------------------------------
+
+The derivative, ``path_stepper_lanes4``, is the same RTL at four lanes and
+16 SRAMs in 400.0 x 150.0 um, hardened as a level of its own. Its plan was
+reviewed before any work, with the four findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23. Nothing tied the derivative's sign-off to four lanes: the bench
+       instantiates the top without a parameter, so every RTL run would
+       elaborate the default three lanes, and the throughput goal counts
+       cycles a group, which three lanes meet too.
+     - serious
+     - The RTL takes LANES's default from ``PATH_STEPPER_LANES`` (3 when
+       undefined), which the derivative's design file sets to 4. The bench
+       prints ``FIGURE lanes`` from the ID register and
+       ``FIGURE path_cycles`` from the paths counted in the workload's
+       steady window, and fails when that disagrees with the group figure.
+       The derivative's limits hold them at exactly 4 and at most 144.
+     - the derivative's sign-off goals; the three-lane ``make signoff``
+       after the change (the same netlist, byte for byte)
+   * - 24. The two levels shared one outline, one build tree and one pair
+       of bump files.
+     - serious
+     - ``LEVEL`` selects the lane count, the outline, the design file, the
+       sign-off configuration, bump files named by level and a build
+       folder of its own (build/ or build/lanes4/). The floorplan check
+       reads the level's outline. ``make test`` builds both levels at
+       once.
+     - both levels' floorplan checks (15 of 15 each); CI's time in a clean
+       clone
+   * - 25. Copies cannot abut north to south: the normals and register
+       pins on the north edge and the prices pins on the south edge share
+       M5 in the same x range.
+     - minor
+     - The integration notes state that copies abut east to west only and
+       that rows are stacked at a multiple of 50 um with room for the
+       generator and payoff channels. Both polarities are signed off.
+     - the integration notes against the IR runs at both polarities
+   * - 26. The cell ceiling of 170,000 passes a five-lane build.
+     - minor
+     - None to the ceiling. The lane count is bound by finding 23's goals,
+       so a five-lane build fails them.
+     - the derivative's sign-off goals
+
+The derivative's floorplan and grid
+-----------------------------------
+
+The floorplan and the grid were reviewed again on the first routed layout
+(L1), with these failing cases and answers. runs/layout_lanes4.rst holds
+the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1. fabric_clk and fabric_rst_n stand on the west edge on M4
+       (y = 93.9 um). In an abutted row every copy but the westmost has
+       that edge against its neighbour's east edge, whose only pins there
+       are bus_out, and M8 and M9 carry power only, so the two pins cannot
+       be reached. The same holds for release 1.0.
+     - serious
+     - Not changed in this release: the plan's pin table puts the fabric
+       clock and reset on the west edge, and the derivative keeps 1.0's
+       pin edges and layers. The integration notes state that each copy
+       needs its fabric_clk and fabric_rst_n fed at the west edge, which
+       an abutted row does not allow, and list it as open.
+     - open
+   * - D2. The static estimate that cleared the clock cells took three-lane
+       instance powers, which match the four-lane netlist's generated
+       names only by chance. Scaled by the estimate's error on an earlier
+       run, its worst clock cell (1.45%) comes to about 1.59%.
+     - serious
+     - Sign-off's IR check ran on L1 itself before the whole run, and the
+       clock-buffer check on its results. No credit is taken for the
+       estimate.
+     - L1 at home polarity: VDD 1.00%, VSS 1.09%, worst clock cell 1.22%;
+       both polarities in the release run
+   * - D3. Hold at the fast corner was +4.1 ps at sign-off on L1 (+3.8 ps
+       in the flow), below the 5 ps that the flow keeps for the chip's
+       top, on an SRAM read register.
+     - serious
+     - A repair aimed at 7 ps (layout L2) left the routed hold at 3.6 ps
+       in the flow's timing and took setup from +13.1 to +4.3 ps, since
+       the worst paths lose their margin only once the routes are
+       extracted. The derivative keeps the 5 ps repair, and its hold margin
+       is stated in the integration notes. A hold repair on the routed
+       database is open.
+     - L2; the release run's hold at FF
+   * - D4. The prices pins are centered on the column's middle, so 24 of
+       them stand south of the drift table (from x = 186.54 um against
+       the table's edge at 188.77 um). 1.0 has the same overlap.
+     - minor
+     - Not changed: the pins reach the block on M5 over the table, which
+       blocks M1 to M4 only, and routing left 0 violations. The prices
+       ports keep their budgets.
+     - sign-off's slack and port checks on both levels
+   * - D5. Lanes 0 and 1 have none of their output buffer registers in
+       their own slices, and lane 3's correlation unit stands mostly in the
+       center column.
+     - minor
+     - Fences for the buffers (P2) left 1,775 global-route edges short of
+       tracks, and fences for the log and exponent units (P3) cost 155 ps
+       at placement, so neither is used. Keeping the buffers in their
+       slices needs an RTL change and is open.
+     - runs P2 and P3; ``make slice-density``
+   * - D6. The SRAM clock loop stops after four rounds while it still moves
+       gates, and the weight tables' clocks lag the register mean by 12.4
+       and 15.6 ps where the flow aims at a 10 ps lead. The center north,
+       where they stand, holds 1,389 of the 5,785 hold repair cells.
+     - minor
+     - Not changed: the core skew check bounds every SRAM clock pin
+       against the registers at 60 ps.
+     - ``core-skew`` in the release run
+   * - D7. The integration notes covered only the 350 um outline, with
+       bump rows at y = 20 + 50j um.
+     - minor
+     - The notes have a section for the derivative: 400 x 150 um, bump
+       rows at y = 25 + 50j um, 12 VDD and 12 VSS bumps at either
+       polarity, and the stacking rule.
+     - doc/integration.rst
+
+The review recomputed these budgets and found them met: a core of
+395.604 x 144.72 um at 54.8% (from 31,393 um2), placed at 59.4%; slices of
+76.68 um against a 58.0 um north SRAM row; the bus band 5.4 um (two M6
+strap pitches) above 1.0's, with 578 M6 and M4 pin slots for 528 bits;
+bus segments of at most 157 um with +66.9 ps of fabric_clk slack at global
+route; 8 x 3 bumps at x = 25 + 50i and y = 25 + 50j um, each feed point on a
+strap of its own net; chains of 741 or 742 flops on core_clk, 1,058 on
+fabric_clk and 89 on reg_clk.

@@ -85,15 +85,6 @@ set bus_column_width 24.0
 set bus_input_columns 4
 set bus_input_column_step 10.0
 
-# Lane output buffers
-# Each lane's output buffer is written 31 bits at a time by its lane and read 256 bits wide by the output merge at the prices pins, so the placer packs every lane's buffer beside the merge, in one slice.
-# At four lanes the buffers of each side's lanes are fenced into the slice next to the center column on their side, so that every buffer stays in or next to its own lane's slice.
-# The released three-lane layout keeps its placement.
-set output_buffer_fences [dict get {path_stepper 0 path_stepper_lanes4 1} $level]
-set output_buffer_pattern {^g_lane\W*(\d+)\W*u_lane\.u_back\.u_buffer\.}
-set output_buffer_fence_width 36.0
-set output_buffer_fence_density 0.5
-
 # Taps
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25

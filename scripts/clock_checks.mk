@@ -61,3 +61,8 @@ slvt-share-fails:
 	else \
 	  echo "The SLVT share check rejected $(SLVT_BAD_DEF), as it must"; \
 	fi
+
+# Registers behind the RTL's clock gates, and the ungated ones by unit, in the synthesized netlist
+.PHONY: clock-gating
+clock-gating: $(SYNTH_NETLIST)
+	$(PYTHON) scripts/clock_gating.py $(SYNTH_NETLIST)

@@ -1,0 +1,154 @@
+Four-lane derivative layout
+===========================
+
+The derivative ``path_stepper_lanes4`` is the same RTL with four lanes and
+16 SRAMs, built by ``make layout LEVEL=path_stepper_lanes4`` in the frozen
+400.0 x 150.0 um outline. The core is 395.604 x 144.72 um from
+(2.16, 2.16) um, 54.8% full at the floorplan (15,407 um2 of cells and
+15,986 um2 of SRAM). The slices are 76.68 um wide beside an 88.88 um center
+column, and the bus band runs from y = 56.70 to 92.88 um, 5.4 um (two M6
+strap pitches) above the three-lane band, so the M6 pin slots keep their
+place between the M6 pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Placed core_clk WNS / TNS (ps)
+     - Global route core_clk / fabric_clk WNS (ps)
+     - Reserve edges, short
+     - Lane registers away from their slice
+   * - L1
+     - the three-lane flow at 400 x 150 um
+     - -77.6 / -190.7
+     - +11.2 / +66.9
+     - 615, none
+     - 3,173
+   * - P2
+     - output buffers fenced beside the center column
+     - -51.4 / -863.1
+     - stopped: -277.6 / -38.3
+     - 1,775 short
+     - 1,696
+   * - P3
+     - P2 and each lane's log and exponent unit fenced in its slice
+     - -155.1 / -6,965.9
+     - not run
+     - \-
+     - 1,442
+   * - L2
+     - hold repair aimed at 7 ps in place of 5 ps
+     - as L1
+     - +2.5 / +61.7
+     - 583, none
+     - as L1
+
+L1 routed with 0 router violations and passed the finishing stage's layout
+check (setup +13.1 ps, hold +3.8 ps in the flow's own timing). The
+floorplan check passed 15 of 15 (59.4% of the core placed, 115,271 cells,
+30 core chains of 741 or 742 flops). Sign-off's checks on L1, run with
+``--only`` before the whole run, passed slack, electrical and IR at the
+home polarity: VDD 1.00%, VSS 1.09%, and a worst clock cell of 1.22%
+(clkbuf_leaf_27__026084_). Hold at the fast corner was +4.1 ps, on an SRAM
+read register (``g_lane[1].u_lane.u_front.g_bank[0].u_bank.u_sram.rdata[43]``),
+below the 5 ps that the flow leaves for the chip's top.
+
+L2 aimed the hold repair at 7 ps. It added 286 hold cells (6,071 against
+5,785), and the routed layout still had +3.6 ps of hold in the flow's own
+timing, while setup fell from +13.1 to +4.3 ps. The worst hold paths lose
+their margin only once the routes are extracted, so a larger repair
+margin before routing does not reach them. L2 was dropped, and the
+derivative is built as L1.
+
+Lane logic outside its slice
+----------------------------
+
+``make slice-density`` counts the lane registers placed more than one
+slice away from their own lane, and the cell density of each slice south
+and north of the band. On the three-lane release layout (S3) 1,805 of
+15,225 lane registers stood away from their slice. The cells of lanes 1
+and 2 in lane 0's south slice were their output buffers (513 and 515
+registers), beside the shared output merge (``u_output``, 362 of its
+registers in the same slice), which drives the prices pins.
+
+.. code-block:: text
+
+   S3 (three lanes), lane registers away from their slice
+     u_back.u_buffer            1285 of   2319
+     u_back.u_logexp             370 of   1626
+     u_back.u_correlation        148 of   4320
+
+   L1 (four lanes)
+     u_back.u_buffer            1543 of   3092
+     u_back.u_correlation        904 of   5760
+     u_back.u_logexp             684 of   2168
+
+The cause is the netlist's data flow, not the tables. A lane writes its
+output buffer 31 bits at a time and the merge reads it 278 bits wide, so
+the placer keeps every buffer beside the merge, which must stand at the
+prices pins between the drift and factor tables. At four lanes the merge
+and all four buffers went east of the factor table (lanes 0 and 1 two
+slices from home). The log and exponent units (``u_logexp``) of lanes 0
+and 3 are drawn to the center by the shared 256-bit x0 row
+(``u_regs``), from which each selects its asset's word, and lane 3's
+correlation unit by the drift and factor rows.
+
+Two fixes were placed and judged. P2 fenced the west lanes' buffers in the
+slice west of the center column and the east lanes' in the slice east of
+it. That halved the count, but the west buffers' 556 output bits must pass
+the drift table (33.25 um wide, 46.8 um tall) to reach the merge, and
+global routing left 1,775 edges short of tracks around it, with 27% more
+wire (2.00 m against 1.58 m). P3 also fenced each lane's log and exponent
+registers at its slice's edge next to the center, away from the x0 row,
+and placement missed core_clk by 155 ps on 256 endpoints. Both were
+dropped, so the derivative keeps 1.0's table placement and read path, and
+the buffers stay beside the merge.
+
+Placed density stays even across the slices (L1, cell area over the area
+free of SRAMs, band left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - South L1
+     - North L1
+     - South P2
+     - North P2
+   * - lane 0
+     - 41.7%
+     - 39.8%
+     - 43.2%
+     - 40.4%
+   * - lane 1
+     - 44.3%
+     - 42.7%
+     - 41.9%
+     - 43.7%
+   * - center
+     - 45.1%
+     - 45.3%
+     - 42.4%
+     - 45.4%
+   * - lane 2
+     - 46.2%
+     - 43.0%
+     - 45.5%
+     - 42.2%
+   * - lane 3
+     - 40.9%
+     - 39.3%
+     - 43.1%
+     - 41.0%
+
+Keeping each lane's buffer in or next to its slice needs an RTL change,
+such as moving the output buffers into the merge's unit or registering the
+x0 and table rows once per lane. It is open for a later release.
+
+What was not run
+----------------
+
+P2 stopped at global route and P3 at placement, so neither has sign-off
+figures. The slice counts cover registers only, since synthesis keeps the
+names of registers and not of gates.
