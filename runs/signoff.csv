@@ -1,5 +1,7 @@
 name,figure,value
 path_stepper,bench_lane_path_cycles,576
+path_stepper,bench_lanes,3
+path_stepper,bench_path_cycles,192
 path_stepper,bench_virus_end_ns,93068
 path_stepper,bench_virus_start_ns,91789
 path_stepper,cell_area_um2,14543.4
