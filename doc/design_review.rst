@@ -397,7 +397,7 @@ The derivative's floorplan and grid
 -----------------------------------
 
 The floorplan and the grid were reviewed again on the first routed layout
-(L1), with these failing cases and answers. runs/layout_lanes4.rst holds
+(Q1), with these failing cases and answers. runs/layout_lanes4.rst holds
 the runs.
 
 .. list-table::
@@ -425,22 +425,22 @@ the runs.
        names only by chance. Scaled by the estimate's error on an earlier
        run, its worst clock cell (1.45%) comes to about 1.59%.
      - serious
-     - Sign-off's IR check ran on L1 itself before the whole run, and the
+     - Sign-off's IR check ran on Q1 itself before the whole run, and the
        clock-buffer check on its results. No credit is taken for the
        estimate.
-     - L1 at home polarity: VDD 1.00%, VSS 1.09%, worst clock cell 1.22%;
+     - Q1 at home polarity: VDD 1.00%, VSS 1.09%, worst clock cell 1.22%;
        both polarities in the release run
-   * - D3. Hold at the fast corner was +4.1 ps at sign-off on L1 (+3.8 ps
+   * - D3. Hold at the fast corner was +4.1 ps at sign-off on Q1 (+3.8 ps
        in the flow), below the 5 ps that the flow keeps for the chip's
        top, on an SRAM read register.
      - serious
-     - A repair aimed at 7 ps (layout L2) left the routed hold at 3.6 ps
+     - A repair aimed at 7 ps (layout Q4) left the routed hold at 3.6 ps
        in the flow's timing and took setup from +13.1 to +4.3 ps, since
        the worst paths lose their margin only once the routes are
        extracted. The derivative keeps the 5 ps repair, and its hold margin
        is stated in the integration notes. A hold repair on the routed
        database is open.
-     - L2; the release run's hold at FF
+     - Q4; the release run's hold at FF
    * - D4. The prices pins are centered on the column's middle, so 24 of
        them stand south of the drift table (from x = 186.54 um against
        the table's edge at 188.77 um). 1.0 has the same overlap.
@@ -453,11 +453,11 @@ the runs.
        their own slices, and lane 3's correlation unit stands mostly in the
        center column.
      - minor
-     - Fences for the buffers (P2) left 1,775 global-route edges short of
-       tracks, and fences for the log and exponent units (P3) cost 155 ps
+     - Fences for the buffers (Q2) left 1,775 global-route edges short of
+       tracks, and fences for the log and exponent units (Q3) cost 155 ps
        at placement, so neither is used. Keeping the buffers in their
        slices needs an RTL change and is open.
-     - runs P2 and P3; ``make slice-density``
+     - runs Q2 and Q3; ``make slice-density``
    * - D6. The SRAM clock loop stops after four rounds while it still moves
        gates, and the weight tables' clocks lag the register mean by 12.4
        and 15.6 ps where the flow aims at a 10 ps lead. The center north,

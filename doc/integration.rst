@@ -3,9 +3,12 @@ Integration notes
 
 The path stepper is a hard block, ``path_stepper``, 350.0 um wide and
 140.0 um tall, built with three lanes (``LANES = 3``) and 13 SRAM macros.
-Its hand-off views are the GDS, the LEF, Liberty at the slow and fast
-corners, the scan-inserted netlist, SPEF and the SDC of each mode, which
-``make views`` writes into build/handoff. This page lists what you must do
+Its four-lane derivative, ``path_stepper_lanes4``, is 400.0 x 150.0 um with
+16 SRAM macros, and its own section below gives what differs. The hand-off
+views of each are the GDS, the LEF, Liberty at the slow and fast corners,
+the scan-inserted netlist, SPEF and the SDC of each mode, which
+``make views`` writes into build/handoff (build/lanes4/handoff with
+``LEVEL=path_stepper_lanes4``). This page lists what you must do
 when you place it in the accelerator. The ports and registers are described
 in the interface description.
 
@@ -29,6 +32,20 @@ The through bus enters on the west edge and leaves on the east edge, bit
 layer (M4 or M6), so that copies of the block abut east to west with no
 routing between them. bus_out is bus_in delayed by exactly two fabric_clk
 cycles, in the same bit order.
+
+Copies abut east to west only. The normals and register pins on the north
+edge and the prices pins on the south edge share M5 over the same x range,
+so a copy abutted to the north or south would short them, and those edges
+need the channels of the generator and the payoff block.
+
+Note that fabric_clk and fabric_rst_n stand on the west edge, on M4 at
+y = 93.9 um (88.5 um on the three-lane block), beside the bus inputs. In an
+abutted row every copy but the westmost has that edge against its
+neighbour, whose only pins there are the bus outputs, and M8 and M9 carry
+power only, so nothing can reach the two pins there. This is open at both
+levels: to use an abutted row, you must leave a channel at each copy's
+west edge for the fabric clock and reset, which breaks the abutted bus, or
+wait for a release that moves the two pins.
 
 Bump grid
 ---------
@@ -161,7 +178,8 @@ and ends at ``scan_out[i]``. Every chain is stitched with scan flops that
 have only an inverted output, so the data shifted out of a chain is
 inverted at each flop that the chain passes through.
 
-The chain lengths in the table come from the scan report of layout run S4.
+The chain lengths in the table come from the scan reports of layout run S4
+(three lanes) and layout Q1 (four lanes).
 
 .. list-table::
    :header-rows: 1
@@ -170,166 +188,199 @@ The chain lengths in the table come from the scan report of layout run S4.
      - Clock
      - Scan in
      - Scan out
-     - Length (flops)
+     - Length, three lanes (flops)
+     - Length, four lanes (flops)
    * - 0
      - core_clk
      - ``scan_in[0]``
      - ``scan_out[0]``
      - 572
+     - 741
    * - 1
      - core_clk
      - ``scan_in[1]``
      - ``scan_out[1]``
      - 573
+     - 742
    * - 2
      - core_clk
      - ``scan_in[2]``
      - ``scan_out[2]``
      - 573
+     - 742
    * - 3
      - core_clk
      - ``scan_in[3]``
      - ``scan_out[3]``
      - 573
+     - 742
    * - 4
      - core_clk
      - ``scan_in[4]``
      - ``scan_out[4]``
      - 573
+     - 742
    * - 5
      - core_clk
      - ``scan_in[5]``
      - ``scan_out[5]``
      - 573
+     - 741
    * - 6
      - core_clk
      - ``scan_in[6]``
      - ``scan_out[6]``
      - 573
+     - 742
    * - 7
      - core_clk
      - ``scan_in[7]``
      - ``scan_out[7]``
      - 573
+     - 742
    * - 8
      - core_clk
      - ``scan_in[8]``
      - ``scan_out[8]``
      - 573
+     - 742
    * - 9
      - core_clk
      - ``scan_in[9]``
      - ``scan_out[9]``
      - 573
+     - 742
    * - 10
      - core_clk
      - ``scan_in[10]``
      - ``scan_out[10]``
      - 573
+     - 741
    * - 11
      - core_clk
      - ``scan_in[11]``
      - ``scan_out[11]``
      - 573
+     - 742
    * - 12
      - core_clk
      - ``scan_in[12]``
      - ``scan_out[12]``
      - 573
+     - 742
    * - 13
      - core_clk
      - ``scan_in[13]``
      - ``scan_out[13]``
      - 573
+     - 742
    * - 14
      - core_clk
      - ``scan_in[14]``
      - ``scan_out[14]``
      - 573
+     - 742
    * - 15
      - core_clk
      - ``scan_in[15]``
      - ``scan_out[15]``
      - 573
+     - 741
    * - 16
      - core_clk
      - ``scan_in[16]``
      - ``scan_out[16]``
      - 573
+     - 742
    * - 17
      - core_clk
      - ``scan_in[17]``
      - ``scan_out[17]``
      - 573
+     - 742
    * - 18
      - core_clk
      - ``scan_in[18]``
      - ``scan_out[18]``
      - 573
+     - 742
    * - 19
      - core_clk
      - ``scan_in[19]``
      - ``scan_out[19]``
      - 573
+     - 742
    * - 20
      - core_clk
      - ``scan_in[20]``
      - ``scan_out[20]``
      - 573
+     - 741
    * - 21
      - core_clk
      - ``scan_in[21]``
      - ``scan_out[21]``
      - 573
+     - 742
    * - 22
      - core_clk
      - ``scan_in[22]``
      - ``scan_out[22]``
      - 573
+     - 742
    * - 23
      - core_clk
      - ``scan_in[23]``
      - ``scan_out[23]``
      - 573
+     - 742
    * - 24
      - core_clk
      - ``scan_in[24]``
      - ``scan_out[24]``
      - 573
+     - 742
    * - 25
      - core_clk
      - ``scan_in[25]``
      - ``scan_out[25]``
      - 573
+     - 741
    * - 26
      - core_clk
      - ``scan_in[26]``
      - ``scan_out[26]``
      - 573
+     - 742
    * - 27
      - core_clk
      - ``scan_in[27]``
      - ``scan_out[27]``
      - 573
+     - 742
    * - 28
      - core_clk
      - ``scan_in[28]``
      - ``scan_out[28]``
      - 573
+     - 742
    * - 29
      - core_clk
      - ``scan_in[29]``
      - ``scan_out[29]``
      - 573
+     - 742
    * - 30
      - fabric_clk
      - ``scan_in[30]``
      - ``scan_out[30]``
-     - 1,058
+     - 1058
+     - 1058
    * - 31
      - reg_clk
      - ``scan_in[31]``
      - ``scan_out[31]``
+     - 89
      - 89
 
 In the shift mode all three clock pins run at 10 ns (100 MHz), with 300 ps
@@ -423,6 +474,71 @@ Hand-off views
 The timing models' ``scan_en`` arcs are longer than a core_clk period, so
 hold ``scan_en`` static in functional mode at the top, as the block's own
 sign-off does.
+
+Four-lane derivative
+--------------------
+
+``path_stepper_lanes4`` is the same block built with four lanes and 16 SRAM
+macros (``make views LEVEL=path_stepper_lanes4`` writes its views into
+build/lanes4/handoff). Its ports, pin edges and layers, bus bit order,
+clocks, modes, budgets and grid layers are those of the three-lane block,
+and everything above holds for it except the figures in this section. It
+takes one path every 144 core_clk cycles against 192.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Value
+   * - Die
+     - 400.0 x 150.0 um
+   * - Core
+     - 395.604 x 144.72 um, from (2.16, 2.16) um
+   * - Utilization
+     - 54.8% at the floorplan, 59.4% placed (115,271 cells, layout Q1)
+   * - Pins
+     - as the three-lane block, the bus band 5.4 um higher (y = 56.70 to
+       92.88 um), fabric_clk and fabric_rst_n at y = 93.9 um
+
+Copies abut east to west only, as for the three-lane block, and the
+fabric clock and reset pins have the same limit (Placement and abutment).
+
+The bump columns stand at x = 25 + 50i um (i = 0 to 7) and the rows at
+y = 25 + 50j um (j = 0 to 2), so 24 bumps land on the block: 12 VDD and 12
+VSS at either polarity (home: VDD where i + j is even). Because 400 um is
+eight bump pitches, every copy in an abutted row sees the same polarity.
+Rows of copies are stacked at a multiple of 50 um, which leaves room for
+the generator and payoff channels: a pitch of 200 um, for example, leaves a
+50 um channel and keeps the polarity, and a pitch of 250 um leaves 100 um
+and swaps it. Both polarities are signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion at the port registers, SS / FF
+     - Port register skew, SS / FF (limit)
+   * - core_clk
+     - 265.1 / 173.0 ps
+     - 34.0 / 31.7 ps (37.0 ps)
+   * - fabric_clk
+     - 205.7 / 146.4 ps
+     - 3.4 / 3.0 ps (33.3 ps)
+   * - reg_clk
+     - 64.4 / 38.9 ps
+     - 0.6 / 0.5 ps (500 ps)
+
+The insertion and skew figures come from sign-off on layout Q1, whose
+final DEF is the one that the release run rebuilt. Note that the core_clk
+port register skew leaves 3 ps to its limit, against 20 ps on the
+three-lane block.
+
+The derivative's hold margin at the fast corner is +4.1 ps (Q1), below the
+5 ps that the three-lane block keeps for the chip's top, where hold reads 4
+to 6 ps worse than in the block alone. Check the derivative's hold at the
+top with its fast timing model.
+
+Scan chain lengths at four lanes are in the scan table above (layout Q1).
 
 What was not checked
 --------------------

@@ -444,6 +444,29 @@ and IR drop).
   as long to the west lane as to the east lane.
 - Signals route on M1 to M7. M8 and M9 carry power only.
 
+Four-lane derivative
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative ``path_stepper_lanes4`` is the same RTL with ``LANES = 4``,
+set through the RTL's macro by its own design file, and is hardened as a
+level of its own. At four lanes synthesis gives 30,934 um2 of cells and
+SRAM (15,986 um2 of it SRAM, 16 macros). At 55% that is a core of about
+56,200 um2, a die of about 385 x 154 um at 2.5:1. The width is rounded up
+to 400 um, eight bump pitches, and the height is set to three pitches,
+150 um, which gives 54.8% at the floorplan (400 x 140 um would give 58%,
+and 350 x 150 um 62%). The core is 395.604 x 144.72 um.
+
+The floorplan is the three-lane one with four slices of 76.7 um, the
+western two mirrored, beside the same 88.9 um center column. The north
+SRAM row of a slice needs 58.0 um. The extra 10.8 um of core height moves
+the bus band up by two M6 strap pitches (y = 56.70 to 92.88 um), so the
+bus's M6 pins keep their slots between the M6 pairs, and the stage columns
+stand at one and two thirds of 400 um, which makes the bus segments about
+133 um long. core_clk enters at x = 200 um. Every copy of a row sees one
+bump polarity, and rows stacked an odd number of pitches apart see the
+other, so both are signed off. The grid has 8 x 3 bumps, 12 of each net at
+either polarity.
+
 Budgets
 -------
 

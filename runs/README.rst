@@ -155,6 +155,38 @@ of each run that decided something.
      - 0 short, 274 in reserve
      - 0
      - \-
+   * - Q1, four lanes, 400 x 150 um
+     - GDS
+     - +11.2 / 0 at global route
+     - +66.9
+     - +4.1 (FF, sign-off on Q1)
+     - 0 short, 615 in reserve
+     - 0
+     - 31,393 with SRAM, at floorplan
+   * - Q2, Q1 with the output buffers fenced
+     - global route (stopped)
+     - -277.6 / -15,968.6 at global route
+     - -38.3
+     - \-
+     - 1,775 short
+     - \-
+     - \-
+   * - Q3, Q2 with the log and exponent units fenced
+     - placement
+     - -155.1 / -6,965.9
+     - +49.9
+     - \-
+     - \-
+     - \-
+     - \-
+   * - Q4, Q1 with hold repaired to 7 ps
+     - GDS
+     - +2.5 / 0 at global route
+     - +61.7
+     - +3.6 (flow, both corners)
+     - 0 short, 583 in reserve
+     - 0
+     - \-
 
 The CI steps (``make test``) passed in a clean clone with an empty HOME,
 20 of 20, in 18 minutes (``.ci/run`` on commit eb92f5a, the release
@@ -200,3 +232,4 @@ Records
 - `Sign-off run full3 <signoff_full3.rst>`_: SIGNOFF PASS on layout run L4.
 - `Closure at the 350 um outline <layout_350.rst>`_: layout runs S1 to S4, the IR and skew work.
 - `Release run <signoff_release.rst>`_: SIGNOFF PASS on layout S4 from a clean clone, and the release bars.
+- `Four-lane derivative layout <layout_lanes4.rst>`_: runs Q1 to Q4, and the lanes' logic by slice.

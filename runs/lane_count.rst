@@ -43,7 +43,7 @@ Four-lane derivative
 
 Release 1.1 adds the planned configuration as a level of its own,
 ``path_stepper_lanes4``, whose design file defines the RTL's lane count as
-four. Its synthesis and first placement (layout run L1, 400 x 150 um) are
+four. Its synthesis and first placement (layout run Q1, 400 x 150 um) are
 set beside the three-lane release below. Both netlists come from the same
 RTL and synthesis script, with the lane count given by the macro.
 
@@ -63,7 +63,7 @@ RTL and synthesis script, with the lane count given by the macro.
      - 22,639
      - 11.2%
      - 30,934
-     - 115,271 (L1)
+     - 115,271 (Q1)
    * - path_stepper
      - 80,044 (13)
      - 18,336

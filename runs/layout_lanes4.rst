@@ -19,47 +19,47 @@ place between the M6 pairs.
      - Global route core_clk / fabric_clk WNS (ps)
      - Reserve edges, short
      - Lane registers away from their slice
-   * - L1
+   * - Q1
      - the three-lane flow at 400 x 150 um
      - -77.6 / -190.7
      - +11.2 / +66.9
      - 615, none
      - 3,173
-   * - P2
+   * - Q2
      - output buffers fenced beside the center column
      - -51.4 / -863.1
      - stopped: -277.6 / -38.3
      - 1,775 short
      - 1,696
-   * - P3
-     - P2 and each lane's log and exponent unit fenced in its slice
+   * - Q3
+     - Q2 and each lane's log and exponent unit fenced in its slice
      - -155.1 / -6,965.9
      - not run
      - \-
      - 1,442
-   * - L2
+   * - Q4
      - hold repair aimed at 7 ps in place of 5 ps
-     - as L1
+     - as Q1
      - +2.5 / +61.7
      - 583, none
-     - as L1
+     - as Q1
 
-L1 routed with 0 router violations and passed the finishing stage's layout
+Q1 routed with 0 router violations and passed the finishing stage's layout
 check (setup +13.1 ps, hold +3.8 ps in the flow's own timing). The
 floorplan check passed 15 of 15 (59.4% of the core placed, 115,271 cells,
-30 core chains of 741 or 742 flops). Sign-off's checks on L1, run with
+30 core chains of 741 or 742 flops). Sign-off's checks on Q1, run with
 ``--only`` before the whole run, passed slack, electrical and IR at the
 home polarity: VDD 1.00%, VSS 1.09%, and a worst clock cell of 1.22%
 (clkbuf_leaf_27__026084_). Hold at the fast corner was +4.1 ps, on an SRAM
 read register (``g_lane[1].u_lane.u_front.g_bank[0].u_bank.u_sram.rdata[43]``),
 below the 5 ps that the flow leaves for the chip's top.
 
-L2 aimed the hold repair at 7 ps. It added 286 hold cells (6,071 against
+Q4 aimed the hold repair at 7 ps. It added 286 hold cells (6,071 against
 5,785), and the routed layout still had +3.6 ps of hold in the flow's own
 timing, while setup fell from +13.1 to +4.3 ps. The worst hold paths lose
 their margin only once the routes are extracted, so a larger repair
-margin before routing does not reach them. L2 was dropped, and the
-derivative is built as L1.
+margin before routing does not reach them. Q4 was dropped, and the
+derivative is built as Q1.
 
 Lane logic outside its slice
 ----------------------------
@@ -79,7 +79,7 @@ registers in the same slice), which drives the prices pins.
      u_back.u_logexp             370 of   1626
      u_back.u_correlation        148 of   4320
 
-   L1 (four lanes)
+   Q1 (four lanes)
      u_back.u_buffer            1543 of   3092
      u_back.u_correlation        904 of   5760
      u_back.u_logexp             684 of   2168
@@ -94,28 +94,28 @@ and 3 are drawn to the center by the shared 256-bit x0 row
 (``u_regs``), from which each selects its asset's word, and lane 3's
 correlation unit by the drift and factor rows.
 
-Two fixes were placed and judged. P2 fenced the west lanes' buffers in the
+Two fixes were placed and judged. Q2 fenced the west lanes' buffers in the
 slice west of the center column and the east lanes' in the slice east of
 it. That halved the count, but the west buffers' 556 output bits must pass
 the drift table (33.25 um wide, 46.8 um tall) to reach the merge, and
 global routing left 1,775 edges short of tracks around it, with 27% more
-wire (2.00 m against 1.58 m). P3 also fenced each lane's log and exponent
+wire (2.00 m against 1.58 m). Q3 also fenced each lane's log and exponent
 registers at its slice's edge next to the center, away from the x0 row,
 and placement missed core_clk by 155 ps on 256 endpoints. Both were
 dropped, so the derivative keeps 1.0's table placement and read path, and
 the buffers stay beside the merge.
 
-Placed density stays even across the slices (L1, cell area over the area
+Placed density stays even across the slices (Q1, cell area over the area
 free of SRAMs, band left out):
 
 .. list-table::
    :header-rows: 1
 
    * - Slice
-     - South L1
-     - North L1
-     - South P2
-     - North P2
+     - South Q1
+     - North Q1
+     - South Q2
+     - North Q2
    * - lane 0
      - 41.7%
      - 39.8%
@@ -146,9 +146,53 @@ Keeping each lane's buffer in or next to its slice needs an RTL change,
 such as moving the output buffers into the merge's unit or registering the
 x0 and table rows once per lane. It is open for a later release.
 
+Clock gating
+------------
+
+``make clock-gating`` counts the registers whose clock comes from one of
+the RTL's clock gates in the synthesized netlist. At four lanes 17,563 of
+23,401 registers sit behind 66 gates (75.1%), against 13,419 of 18,336
+behind 56 at three lanes (73.2%). The ungated registers are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Unit
+     - Clock
+     - Why they run on the free clock
+   * - 3,092
+     - each lane's output buffer (``u_back.u_buffer``)
+     - core_clk
+     - The merge must pop a lane's buffer while that lane's back end is
+       stalled by the buffer's own high mark, so the buffer cannot share
+       the back end's gate. Its words load through hold multiplexers.
+   * - 556
+     - each lane's staging holder (``u_front.u_staging``)
+     - core_clk
+     - The holder takes beats from the input while the front end's gate
+       is closed.
+   * - 1,056
+     - the through bus's two stages
+     - fabric_clk
+     - The bus carries every beat and does not interpret its control bits,
+       as the plan states.
+   * - 556 and 256
+     - the output merge and the input skid registers
+     - core_clk
+     - Stream registers that load through hold multiplexers under their
+       handshakes. No gate was written for them in the RTL.
+   * - 322
+     - the register port, the register file's counters and flags, the
+       reset synchronizers and single control bits
+     - all three
+     - Small groups or bits that change most cycles, or synchronizers.
+
+Gating more of them is a later RTL change and is not part of this release.
+
 What was not run
 ----------------
 
-P2 stopped at global route and P3 at placement, so neither has sign-off
+Q2 stopped at global route and Q3 at placement, so neither has sign-off
 figures. The slice counts cover registers only, since synthesis keeps the
 names of registers and not of gates.
