@@ -463,9 +463,13 @@ the runs.
        and 15.6 ps where the flow aims at a 10 ps lead. The center north,
        where they stand, holds 1,389 of the 5,785 hold repair cells.
      - minor
-     - Not changed: the core skew check bounds every SRAM clock pin
-       against the registers at 60 ps.
-     - ``core-skew`` in the release run
+     - The core skew check then failed at FF in the release run (62.3 ps
+       against 60 ps), with the registers alone spreading 46 ps and the
+       earliest SRAM leading them by 16 ps. At four lanes the SRAMs may now
+       lead the register mean by 15 ps at most, and both SRAM clock loops
+       get eight rounds (layout Q5).
+     - ``core-skew`` on Q5; signoff/pending until a whole sign-off run
+       covers it
    * - D7. The integration notes covered only the 350 um outline, with
        bump rows at y = 20 + 50j um.
      - minor

@@ -70,7 +70,7 @@ proc mean_register_arrival {clock} {
   expr {$sum / $count}
 }
 set block [ord::get_db_block]
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < $ram_clock_rounds} {incr round} {
   set mean [mean_register_arrival core_clk]
   set moved 0
   foreach {pin gate} $ram_gates {
@@ -99,7 +99,7 @@ for {set round 0} {$round < 4} {incr round} {
 # Delay SRAMs that lead by more than the skew budget allows
 # A gate that the tree builder hung on an upper net can clock its SRAM 50 ps ahead of the registers, so a clock buffer goes in front of such a gate, one a round, until the lead is within ram_clock_window of ram_clock_lead.
 set delay_buffers 0
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < $ram_clock_rounds} {incr round} {
   set mean [mean_register_arrival core_clk]
   set delayed 0
   foreach {pin gate} $ram_gates {

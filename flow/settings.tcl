@@ -130,7 +130,9 @@ set clock_root_buffer BUFx12_ASAP7_75t_SL
 set max_skew 20.0
 set ram_gate_master ICGx5
 set ram_clock_lead 10.0
-set ram_clock_window 15.0
+# At four lanes the registers alone spread 46 ps at FF, so the SRAMs may lead the register mean by 15 ps at most, and the gates get the rounds that they need to settle.
+set ram_clock_window [dict get {path_stepper 15.0 path_stepper_lanes4 5.0} $level]
+set ram_clock_rounds [dict get {path_stepper 4 path_stepper_lanes4 8} $level]
 set ram_delay_buffer BUFx4_ASAP7_75t_SL
 # Hold at a chip's top reads 4 to 6 ps worse than in the block alone, so repair leaves 5 ps.
 set hold_margin 5.0
