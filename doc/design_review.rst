@@ -377,8 +377,8 @@ reviewed before any work, with the four findings below.
        folder of its own (build/ or build/lanes4/). The floorplan check
        reads the level's outline. ``make test`` builds both levels at
        once.
-     - both levels' floorplan checks (15 of 15 each); CI's time in a clean
-       clone
+     - both levels' floorplan checks (15 of 15 each); CI in a clean clone,
+       29 of 29 steps in 25 minutes
    * - 25. Copies cannot abut north to south: the normals and register
        pins on the north edge and the prices pins on the south edge share
        M5 in the same x range.
@@ -429,7 +429,7 @@ the runs.
        clock-buffer check on its results. No credit is taken for the
        estimate.
      - Q1 at home polarity: VDD 1.00%, VSS 1.09%, worst clock cell 1.22%;
-       both polarities in the release run
+       Q5 at both polarities: worst clock cell 1.21% and 1.22%
    * - D3. Hold at the fast corner was +4.1 ps at sign-off on Q1 (+3.8 ps
        in the flow), below the 5 ps that the flow keeps for the chip's
        top, on an SRAM read register.
@@ -437,10 +437,9 @@ the runs.
      - A repair aimed at 7 ps (layout Q4) left the routed hold at 3.6 ps
        in the flow's timing and took setup from +13.1 to +4.3 ps, since
        the worst paths lose their margin only once the routes are
-       extracted. The derivative keeps the 5 ps repair, and its hold margin
-       is stated in the integration notes. A hold repair on the routed
-       database is open.
-     - Q4; the release run's hold at FF
+       extracted. The derivative keeps the 5 ps repair. Q5, which clocks
+       the SRAMs later for D6, has +6.2 ps at sign-off.
+     - Q4; sign-off on Q5
    * - D4. The prices pins are centered on the column's middle, so 24 of
        them stand south of the drift table (from x = 186.54 um against
        the table's edge at 188.77 um). 1.0 has the same overlap.
@@ -468,8 +467,7 @@ the runs.
        earliest SRAM leading them by 16 ps. At four lanes the SRAMs may now
        lead the register mean by 15 ps at most, and both SRAM clock loops
        get eight rounds (layout Q5).
-     - ``core-skew`` on Q5; signoff/pending until a whole sign-off run
-       covers it
+     - ``core-skew`` on Q5: 39.0 ps at SS and 40.4 ps at FF
    * - D7. The integration notes covered only the 350 um outline, with
        bump rows at y = 20 + 50j um.
      - minor

@@ -495,7 +495,7 @@ takes one path every 144 core_clk cycles against 192.
    * - Core
      - 395.604 x 144.72 um, from (2.16, 2.16) um
    * - Utilization
-     - 54.8% at the floorplan, 59.4% placed (115,271 cells, layout Q1)
+     - 54.8% at the floorplan, 59.4% placed (115,271 cells, layout Q5)
    * - Pins
      - as the three-lane block, the bus band 5.4 um higher (y = 56.70 to
        92.88 um), fabric_clk and fabric_rst_n at y = 93.9 um
@@ -519,26 +519,30 @@ and swaps it. Both polarities are signed off.
      - Insertion at the port registers, SS / FF
      - Port register skew, SS / FF (limit)
    * - core_clk
-     - 265.1 / 173.0 ps
-     - 34.0 / 31.7 ps (37.0 ps)
+     - 276.8 / 179.9 ps
+     - 15.6 / 15.0 ps (37.0 ps)
    * - fabric_clk
-     - 205.7 / 146.4 ps
-     - 3.4 / 3.0 ps (33.3 ps)
+     - 204.1 / 145.0 ps
+     - 3.8 / 3.7 ps (33.3 ps)
    * - reg_clk
-     - 64.4 / 38.9 ps
-     - 0.6 / 0.5 ps (500 ps)
+     - 64.3 / 39.0 ps
+     - 0.5 / 0.6 ps (500 ps)
 
-The insertion and skew figures come from sign-off on layout Q1, whose
-final DEF is the one that the release run rebuilt. Note that the core_clk
-port register skew leaves 3 ps to its limit, against 20 ps on the
-three-lane block.
+The insertion and skew figures come from the derivative's sign-off run on
+layout Q5. Its hold margin at the fast corner is +6.2 ps (Q5), above the
+5 ps that the flow keeps for the chip's top, where hold reads 4 to 6 ps
+worse than in the block alone. The core skew over every core_clk register
+and SRAM clock pin is 39.0 ps at SS and 40.4 ps at FF.
 
-The derivative's hold margin at the fast corner is +4.1 ps (Q1), below the
-5 ps that the three-lane block keeps for the chip's top, where hold reads 4
-to 6 ps worse than in the block alone. Check the derivative's hold at the
-top with its fast timing model.
+The static drop of the derivative at the power-virus power (193.7 mW) is
+1.00% on VDD and 1.09% on VSS at the home polarity and 1.14% and 1.07% at
+the swapped one, and the worst clock cell loses 1.21% and 1.22%
+(runs/ir_maps.rst). The power splits into the clock tree (1,075 instances,
+20.8 mW, 26.0 mW at 1.25 times), the SRAMs (55.4 mW, 69.2 mW, an estimate,
+of which 36.1 mW is the limits' per-SRAM estimate) and the rest
+(117.5 mW, 146.9 mW).
 
-Scan chain lengths at four lanes are in the scan table above (layout Q1).
+Scan chain lengths at four lanes are in the scan table above (layout Q1, whose chains Q5 keeps).
 
 What was not checked
 --------------------

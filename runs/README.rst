@@ -179,6 +179,14 @@ of each run that decided something.
      - \-
      - \-
      - \-
+   * - Q5, Q1 with the SRAM clock window at 5 ps
+     - GDS
+     - +9.2 / 0 at global route
+     - +65.4
+     - +6.3 (flow, both corners)
+     - 0 short, 562 in reserve
+     - 0
+     - \-
    * - Q4, Q1 with hold repaired to 7 ps
      - GDS
      - +2.5 / 0 at global route
@@ -232,4 +240,5 @@ Records
 - `Sign-off run full3 <signoff_full3.rst>`_: SIGNOFF PASS on layout run L4.
 - `Closure at the 350 um outline <layout_350.rst>`_: layout runs S1 to S4, the IR and skew work.
 - `Release run <signoff_release.rst>`_: SIGNOFF PASS on layout S4 from a clean clone, and the release bars.
-- `Four-lane derivative layout <layout_lanes4.rst>`_: runs Q1 to Q4, and the lanes' logic by slice.
+- `Release 1.1 runs <signoff_1.1.rst>`_: both levels' sign-off runs for release 1.1.
+- `Four-lane derivative layout <layout_lanes4.rst>`_: runs Q1 to Q5, the core skew fix, and the lanes' logic by slice.

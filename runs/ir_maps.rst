@@ -63,3 +63,34 @@ way as the before maps, into build/ir_checks.
 
 No 1 um bin is over the 2.4% limit on either rail at either polarity, and
 all 604 core clock tree cells are within the 1.6% limit at both.
+
+Four-lane derivative
+--------------------
+
+The derivative's maps come from its sign-off run on layout Q5, drawn by
+``make ir-checks LEVEL=path_stepper_lanes4`` in the same way:
+``ir_lanes4_home_VDD.png`` and ``ir_lanes4_home_VSS.png`` from the whole
+sign-off run at the home polarity, and ``ir_lanes4_swapped_VDD.png`` and
+``ir_lanes4_swapped_VSS.png`` from its IR check at the swapped polarity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Polarity
+     - VDD drop, worst
+     - VSS rise, worst
+     - Worst clock cell (VDD drop plus VSS rise)
+   * - home
+     - 7.0 mV, 1.00%, at lane 3's staging RAM (389.4, 136.1)
+     - 7.6 mV, 1.09%, at the factor table (227.7, 12.6)
+     - 1.21% (8.4 mV), ``clkbuf_leaf_27__026084_``
+   * - swapped
+     - 8.0 mV, 1.14%, at the factor table (227.7, 13.0)
+     - 7.5 mV, 1.07%, at lane 3's staging RAM (389.4, 135.7)
+     - 1.22% (8.6 mV), ``clkbuf_leaf_1_core_clk``
+
+No 1 um bin is over the 2.4% limit on either rail at either polarity, and
+all 994 core clock tree cells are within the 1.6% limit at both. The
+static estimate of the floorplan review read 1.41% and 1.45% for the worst
+clock cell, from the three-lane block's instance powers, and was not used
+to judge it.

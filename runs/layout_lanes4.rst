@@ -43,6 +43,12 @@ place between the M6 pairs.
      - +2.5 / +61.7
      - 583, none
      - as Q1
+   * - Q5
+     - SRAM clock window 5 ps and eight rounds for the SRAM clock loops
+     - as Q1
+     - +9.2 / +65.4
+     - 562, none
+     - as Q1
 
 Q1 routed with 0 router violations and passed the finishing stage's layout
 check (setup +13.1 ps, hold +3.8 ps in the flow's own timing). The
@@ -59,7 +65,53 @@ Q4 aimed the hold repair at 7 ps. It added 286 hold cells (6,071 against
 timing, while setup fell from +13.1 to +4.3 ps. The worst hold paths lose
 their margin only once the routes are extracted, so a larger repair
 margin before routing does not reach them. Q4 was dropped, and the
-derivative is built as Q1.
+hold repair stays at 5 ps. Q5 (below) then raised the flow's hold figure
+to +6.3 ps by clocking the SRAMs later.
+
+Q5: core skew at the fast corner
+--------------------------------
+
+In the release run on Q1 the core skew check failed at FF and passed at SS
+with 0.9 ps to spare:
+
+.. code-block:: text
+
+   FAIL  skew               62.3 ps over 22270 sinks (154.2 to 216.5), limit 60 ps
+     group    sinks       min       max      mean    spread
+     flops    22254     170.5     216.5     183.4      46.0
+     srams       16     154.2     184.1     167.7      30.0
+
+The registers alone spread 46 ps at FF, and the earliest SRAM clock pins
+(bank 1 of lanes 2 and 3) led the earliest register by 16 ps. The flow
+lets an SRAM lead the register mean by up to 25 ps (``ram_clock_lead`` of
+10 ps plus ``ram_clock_window`` of 15 ps), which the three-lane block's
+register spread left room for, and its loop that moves SRAM clock gates up
+the tree had stopped at its fourth and last round with 10 gates still
+moving. Q5 narrows the window to 5 ps at four lanes and gives both loops
+eight rounds. The move-up loop settled after six rounds and the delay loop
+added 35 buffers in front of early SRAM gates (1 on Q1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Core skew SS / FF (ps)
+     - SRAMs, earliest to latest at FF (ps)
+     - Setup / hold at finish, flow (ps)
+   * - Q1
+     - 59.1 / 62.3
+     - 154.2 to 184.1
+     - +13.1 / +3.8
+   * - Q5
+     - 39.0 / 40.4
+     - 171.9 to 186.9
+     - +14.4 / +6.3
+
+The check's own extraction (``make core-skew-spef``) gives Q1's figures
+exactly, and on Q5 the check passed on the hand-off SPEF as well, with the
+views check (23 of 23), the floorplan check (15 of 15), the reset
+simulation, the scan shift of all 32 chains and the SLVT share (15.46%).
+The placement is Q1's, so the slice figures below hold for Q5.
 
 Lane logic outside its slice
 ----------------------------
