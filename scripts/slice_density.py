@@ -6,19 +6,13 @@ import glob
 import re
 import sys
 
-from layout_picture import read_def, read_lef_sizes
+from layout_picture import SKIP, fail, read_def, read_lef_sizes
 
-SKIP = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 REGISTER = re.compile(r"^(SDF|DFF|ICG)")
 HOLD = re.compile(r"^hold\d+$")
 LANE_UNIT = re.compile(r"^g_lane\\?\[(\d+)\\?\]\.u_lane\.(u_\w+)(?:\.(u_\w+))?")
 PLAN = re.compile(r"Lanes ([\d.]+) um wide, center column ([\d.]+) um from x = ([\d.]+)")
 BAND = re.compile(r"Bus band from y = ([\d.]+) to ([\d.]+)")
-
-
-def fail(message):
-    print(f"FAIL  {message}")
-    sys.exit(1)
 
 
 def read_plan(path):
