@@ -378,7 +378,7 @@ reviewed before any work, with the four findings below.
        reads the level's outline. ``make test`` builds both levels at
        once.
      - both levels' floorplan checks (15 of 15 each); CI in a clean clone,
-       29 of 29 steps in 25 minutes
+       29 of 29 steps in 19 minutes
    * - 25. Copies cannot abut north to south: the normals and register
        pins on the north edge and the prices pins on the south edge share
        M5 in the same x range.

@@ -196,7 +196,14 @@ of each run that decided something.
      - 0
      - \-
 
-The CI steps (``make test``) passed in a clean clone with an empty HOME,
+With both levels, ``.ci/run`` passed 29 of 29 steps in a clean clone with
+an empty HOME in 19 minutes on commit 667b266, with nothing else running:
+the three-lane steps below and, at the same time, the derivative's sign-off
+bench, synthesis, layout to GDS (Q5), early sign-off, equivalence,
+floorplan check and reset simulation. On commit 3bd8919 (derivative at Q1)
+it took 25 minutes beside the derivative's sign-off run.
+
+Before the derivative, the CI steps (``make test``) passed in a clean clone with an empty HOME,
 20 of 20, in 18 minutes (``.ci/run`` on commit eb92f5a, the release
 layout S4, with the release's ``make signoff`` running beside it on the same
 machine): the sign-off bench with coverage and mutants, synthesis, the
