@@ -10,16 +10,16 @@ configuration and locked limits. The three-lane block of release 1.0 stays
 as released: its netlist and final DEF are unchanged, and it was signed off
 again after the shared changes.
 
-The derivative is not yet signed off for release. Its first whole
-sign-off run, ``make signoff`` from a clean clone on layout Q1, ended
-SIGNOFF PASS with every goal met, but the project's core skew check failed
-at the fast corner (62.3 ps against 60 ps). On layout Q5, which narrows the
-SRAM clock window, the whole sign-off run ended SIGNOFF PASS and every own
-check passed at both polarities, but that run was made in the project's own
-build folder, not by ``make signoff`` from a clean clone, and the release
-bars (``--release``) have not been applied to Q5. The three-lane block's
-``make signoff`` and ``--release`` both passed again after the shared
-changes.
+The derivative is signed off on layout Q5. ``make signoff
+LEVEL=path_stepper_lanes4 SIGNOFF_ARGS=--record`` in a clean clone of
+commit 959fca8 ended SIGNOFF PASS with every goal met, and sign-off's IR
+check at the swapped polarity and every own check passed;
+``signoff run signoff/path_stepper_lanes4.toml --release`` in the same
+clone ended SIGNOFF PASS with 29 checks passed and the
+record's 20 figures matched. The first whole run, on layout Q1, had failed
+the project's core skew check at the fast corner (62.3 ps against 60 ps);
+Q5 narrows the SRAM clock window for it. The three-lane block's ``make
+signoff`` and ``--release`` both passed again after the shared changes.
 
 Views
 -----
@@ -41,10 +41,18 @@ Runs behind the figures
      - Run
    * - The derivative's sign-off checks and record, its IR maps at both
        polarities, clock-buffer check, core skew, SLVT share, scan shift,
-       floorplan and views checks and power split
-     - ``signoff run signoff/path_stepper_lanes4.toml --record`` and the
-       ``make`` targets of the own checks, on layout Q5 (commit 1f43504) in
-       the project's build folder (runs/signoff_1.1.rst)
+       floorplan check and power split
+     - ``make signoff LEVEL=path_stepper_lanes4 SIGNOFF_ARGS=--record`` in
+       a clean clone of 959fca8, layout Q5 (runs/signoff_1.1.rst)
+   * - The derivative's release bars
+     - ``signoff run signoff/path_stepper_lanes4.toml --release -j 4`` in
+       the same clone at 959fca8 (runs/signoff_1.1.rst)
+   * - The derivative's views check, 23 of 23
+     - ``make views-check LEVEL=path_stepper_lanes4`` on the views of that
+       ``make signoff`` run
+   * - The derivative's first run on Q5, in the project's build folder
+     - ``signoff run signoff/path_stepper_lanes4.toml --record`` on layout
+       Q5 from commit 1f43504 (runs/signoff_1.1.rst)
    * - The derivative's first whole run and its core skew miss
      - ``make signoff LEVEL=path_stepper_lanes4 SIGNOFF_ARGS=--record`` in
        a clean clone of a8b3634, layout Q1 (runs/signoff_1.1.rst)
@@ -72,8 +80,6 @@ What was not checked
 - The timing models leave out the exceptions that have ``-to`` or
   ``-through``, so they are tighter than the block on those paths.
 - The IR drop above M9 (package and bumps) is the integrator's.
-- The derivative's Q5 runs were not made from a clean clone, and its
-  release bars were not applied to Q5.
 - CI builds the derivative through detailed routing, its early sign-off,
   equivalence, floorplan check and reset simulation, but not its views or
   the rest of its own checks, which run in ``make signoff``.

@@ -247,5 +247,5 @@ Records
 - `Sign-off run full3 <signoff_full3.rst>`_: SIGNOFF PASS on layout run L4.
 - `Closure at the 350 um outline <layout_350.rst>`_: layout runs S1 to S4, the IR and skew work.
 - `Release run <signoff_release.rst>`_: SIGNOFF PASS on layout S4 from a clean clone, and the release bars.
-- `Release 1.1 runs <signoff_1.1.rst>`_: both levels' sign-off runs for release 1.1.
+- `Release 1.1 runs <signoff_1.1.rst>`_: both levels' sign-off runs for release 1.1, with the derivative's release run on layout Q5.
 - `Four-lane derivative layout <layout_lanes4.rst>`_: runs Q1 to Q5, the core skew fix, and the lanes' logic by slice.

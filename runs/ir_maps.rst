@@ -72,6 +72,8 @@ The derivative's maps come from its sign-off run on layout Q5, drawn by
 ``ir_lanes4_home_VDD.png`` and ``ir_lanes4_home_VSS.png`` from the whole
 sign-off run at the home polarity, and ``ir_lanes4_swapped_VDD.png`` and
 ``ir_lanes4_swapped_VSS.png`` from its IR check at the swapped polarity.
+The release run, ``make signoff LEVEL=path_stepper_lanes4`` in a clean
+clone of commit 959fca8, drew the same four pictures byte for byte.
 
 .. list-table::
    :header-rows: 1

@@ -168,8 +168,59 @@ the equivalence check of the routed netlist all passed on Q5:
 
 Sign-off counts placed cells with the clock tree, repair buffers and tie
 cells, and the floorplan check without them. No violation was left for an
-ECO stage. Not run on Q5: ``make signoff`` from a clean clone, and
-``signoff run --release``, which the derivative's release still needs.
+ECO stage.
+
+Release run on Q5
+~~~~~~~~~~~~~~~~~
+
+``make signoff LEVEL=path_stepper_lanes4 SIGNOFF_ARGS=--record`` in a
+clean clone of commit 959fca8, beside the project's folder, rebuilt
+synthesis (the same netlist as Q5's), the layout (the same final DEF as
+Q5's, with the router on its default 8 threads) and the views in
+build/lanes4, and ended SIGNOFF PASS with 28 checks passed. The whole
+sign-off ran with 4 jobs; the run took 108 minutes in all and exited 0:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 955 s
+   PASS  ir           2 of 2 items passed, 2726 s
+   PASS  clocks       22 of 22 items passed, 3046 s
+   PASS  drc          3 of 3 items passed, 4584 s
+   PASS  mutants      2 of 2 items passed, 4677 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS path_stepper_lanes4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   ir at swapped polarity: pass
+   Floorplan check: 15 passed, 0 failed
+   Reset simulation passed in 1 s
+   SCAN SHIFT PASS (6 s)
+   PASS  slvt_share   15.46% SLVT (18830 of 121767 cells), limit 28%
+   PASS  skew               39.0 ps over 22270 sinks (279.9 to 318.9), limit 60 ps
+   PASS  skew               40.4 ps over 22270 sinks (171.9 to 212.3), limit 60 ps
+   PASS  all 994 clock cells within 1.6%, worst 1.21% (8.4 mV) at clkbuf_leaf_27__026084_
+   PASS  all 994 clock cells within 1.6%, worst 1.22% (8.6 mV) at clkbuf_leaf_1_core_clk
+   total           295021       193.7           242.1      100.0
+
+Every figure equals the Q5 column above. The record that the run wrote is
+the one already in runs/signoff.csv (no line changed), and the four IR
+maps are the same files byte for byte. ``make views-check
+LEVEL=path_stepper_lanes4`` on the run's views passed 23 of 23.
+
+In the same clone at 959fca8, once ``make signoff`` had ended, ``signoff
+run signoff/path_stepper_lanes4.toml --release -j 4`` ended
+SIGNOFF PASS with 29 checks passed and the record's 20 figures matched,
+in 78 minutes:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 1006 s
+   PASS  clocks       22 of 22 items passed, 2906 s
+   PASS  ir           2 of 2 items passed, 3440 s
+   PASS  drc          3 of 3 items passed, 4512 s
+   PASS  mutants      2 of 2 items passed, 4639 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS path_stepper_lanes4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Not covered by these runs: sign-off's DRC deck ran on 120 of the
 derivative's 600 windows (98 of 490 on the three-lane block), drawn at
