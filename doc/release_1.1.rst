@@ -60,7 +60,9 @@ Runs behind the figures
      - ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of 548e30d,
        then ``--release`` at 67c699f (runs/signoff_1.1.rst)
    * - CI steps of both levels, 29 of 29
-     - ``.ci/run`` in a clean clone of 667b266 (derivative at Q5) with an
+     - ``.ci/run`` in a clean clone of adcac96 with an empty HOME, 19
+       minutes with nothing else running; before, in a clean clone of
+       667b266 (derivative at Q5) with an
        empty HOME, 19 minutes with nothing else running; on 3bd8919 (Q1),
        25 minutes beside the derivative's sign-off run
    * - The layout runs Q1 to Q5, the lanes' logic by slice and the ungated

@@ -197,7 +197,8 @@ of each run that decided something.
      - \-
 
 With both levels, ``.ci/run`` passed 29 of 29 steps in a clean clone with
-an empty HOME in 19 minutes on commit 667b266, with nothing else running:
+an empty HOME in 19 minutes on commit 667b266, and again on adcac96
+(the derivative's release record), with nothing else running:
 the three-lane steps below and, at the same time, the derivative's sign-off
 bench, synthesis, layout to GDS (Q5), early sign-off, equivalence,
 floorplan check and reset simulation. On commit 3bd8919 (derivative at Q1)
