@@ -64,12 +64,25 @@ slice-density: $(PLACED_DEF)
 floorplan-check: $(PLACED_DEF)
 	CHECK_DEF=$(PLACED_DEF) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
-# The same check must reject a small floorplan that breaks the targets
+# The same check must reject a small floorplan that breaks the targets,
+# and a floorplan whose only misplaced pins are fabric_clk and fabric_rst_n on the west edge
+FLOORPLAN_BAD_DIR := $(BUILD_DIR)/floorplan_check_fails
 floorplan-check-fails:
+	mkdir -p $(FLOORPLAN_BAD_DIR)
 	if CHECK_DEF=tests/cases/bad_floorplan.def $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl; then \
 	  echo "The floorplan check passed a bad floorplan"; exit 1; \
 	else \
 	  echo "The floorplan check rejected the bad floorplan, as it must"; \
+	fi
+	if CHECK_DEF=tests/cases/fabric_pins_west.def $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
+	    > $(FLOORPLAN_BAD_DIR)/fabric_pins_west.log 2>&1; then \
+	  cat $(FLOORPLAN_BAD_DIR)/fabric_pins_west.log; echo "The floorplan check passed fabric pins on the west edge"; exit 1; \
+	fi; \
+	cat $(FLOORPLAN_BAD_DIR)/fabric_pins_west.log; \
+	if grep -Eq '^FAIL  pin_sides +2 pins misplaced, first [{]fabric_clk on west[}] [{]fabric_rst_n on west[}]$$' $(FLOORPLAN_BAD_DIR)/fabric_pins_west.log; then \
+	  echo "The floorplan check rejected fabric pins on the west edge, and only those pins, as it must"; \
+	else \
+	  echo "The floorplan check failed tests/cases/fabric_pins_west.def, but not on the two fabric pins alone"; exit 1; \
 	fi
 
 # The finishing stage's layout check must reject a layout whose nets are not routed

@@ -66,14 +66,6 @@ foreach in_pin $bus_in out_pin $bus_out slot $slots {
 }
 puts "Placed [llength $bus_in] bus bits on each of the west and east edges"
 
-# Place the fabric clock and reset west, above the band
-lassign [track_grid M4 Y] first pitch
-set y [expr {$first + ceil(($band_y1 + 1.0 - $first) / $pitch) * $pitch}]
-foreach pin {fabric_clk fabric_rst_n} {
-  place_pin -pin_name $pin -layer M4 -location [list $half $y] -pin_size [list $pin_depth 0.024]
-  set y [expr {$y + 4 * $pitch}]
-}
-
 # Place a row of pins on the north or south edge, from x onwards in either direction
 lassign [track_grid $edge_pin_layer X] first pitch
 set step [expr {$edge_pin_tracks * $pitch}]
@@ -96,6 +88,30 @@ set north_y [expr {$die_y1 - $half}]
 edge_row [lreverse $west_of_middle] $north_y [expr {$center_x - $step}] -1
 edge_row $east_of_middle $north_y [expr {$center_x + $step}] 1
 edge_row core_clk $north_y [expr {$die_x1 / 2}] 1
+
+# Place fabric_clk and fabric_rst_n on the north edge, a set distance west of core_clk
+# From near the die's middle the fabric tree drops to the bus band and branches east and west to the two stage columns.
+# On the west edge an abutted neighbor would cover them. They must stand clear of every other north pin.
+set fabric_x [expr {$die_x1 / 2 - $fabric_pin_offset}]
+edge_row {fabric_clk fabric_rst_n} $north_y $fabric_x 1
+set fabric_pins [list fabric_clk fabric_rst_n]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {$name in $fabric_pins || [llength [$bterm getBPins]] == 0} continue
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  if {[dbu_to_um [$box yMax]] < $die_y1 - 0.001} continue
+  foreach fabric_pin $fabric_pins {
+    set fbox [lindex [[lindex [[$block findBTerm $fabric_pin] getBPins] 0] getBoxes] 0]
+    set distance [dbu_to_um [expr {abs(([$box xMin] + [$box xMax]) - ([$fbox xMin] + [$fbox xMax])) / 2}]]
+    if {$distance < $step - 0.001} {
+      error [format "%s stands %.3f um from %s, less than the %.3f um pin step" $fabric_pin $distance $name $step]
+    }
+  }
+}
+set core_clk_box [lindex [[lindex [[$block findBTerm core_clk] getBPins] 0] getBoxes] 0]
+set fabric_clk_box [lindex [[lindex [[$block findBTerm fabric_clk] getBPins] 0] getBoxes] 0]
+puts [format "Placed fabric_clk %.3f um west of core_clk, fabric_rst_n beside it, on the north edge" \
+  [dbu_to_um [expr {([$core_clk_box xMin] - [$fabric_clk_box xMin])}]]]
 
 # Place the prices pins centered on the south edge
 set south [concat prices_valid prices_ready [bit_list prices_step*] [bit_list prices_path*] [bit_list prices_data*]]

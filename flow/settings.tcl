@@ -57,6 +57,10 @@ set bus_pin_tracks 2
 set edge_pin_layer M5
 set edge_pin_tracks 2
 set pin_depth 0.4
+# fabric_clk stands this far west of core_clk on the north edge, and fabric_rst_n one pin step east of it.
+# Each clock's root buffer takes a clock cell with its own M5 supply pair, which reaches clock_site_reach either way; 20 um keeps the two roots and their first trunk wires apart with room to spare.
+# West of core_clk both pins stay clear of the north pin row and within the middle third of the die at both widths. The fabric tree's east branch is then 40 um longer than its west one, which the tree builder balances.
+set fabric_pin_offset 20.0
 
 # Macros
 set ram_patterns {

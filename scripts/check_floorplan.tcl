@@ -153,7 +153,7 @@ proc pin_side {bterm} {
 }
 
 set sides {
-  bus_in_* west bus_out_* east fabric_* west prices_* south
+  bus_in_* west bus_out_* east fabric_* north prices_* south
   normals_* north reg_* north scan_* north core_* north
 }
 set misplaced {}
