@@ -8,13 +8,13 @@ set block [ord::get_db_block]
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Fence the through-bus stages into columns at one and two thirds of the die
-# Each of the three wire segments is then about a third of the width and needs no repeaters.
+# Fence the through-bus stages into columns, centered at the fractions of the die's width that bus_column_fractions gives
+# The segment inside the block then spans half the width, and so does the crossing from one copy's stage 2 to the next copy's stage 1 in an abutted row.
 set die_width [dbu_to_um [[$block getDieArea] xMax]]
 set band_y0 [plan_value band_y0]
 set band_y1 [plan_value band_y1]
 dict for {stage pattern} $bus_stage_patterns {
-  set x_center [expr {$die_width * $stage / 3.0}]
+  set x_center [expr {$die_width * [dict get $bus_column_fractions $stage]}]
   set x0 [snap [expr {$x_center - $bus_column_width / 2}] $site_width]
   set x1 [snap [expr {$x_center + $bus_column_width / 2}] $site_width]
   set region [odb::dbRegion_create $block bus_stage$stage]

@@ -12,7 +12,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 buffer_ports -inputs -outputs
 
 # Spread the bus input buffers east in columns, by bit
-# Each drives a third of the bus's length, and packed at the west edge they drew three times the band's mean current there, under the worst supply drop of the block.
+# Each drives the bus's first segment, to the stage-1 column, and packed at the west edge they drew three times the band's mean current there, under the worst supply drop of the block.
 set bus_bits {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[string match bus_in_* [$bterm getName]]} {

@@ -84,6 +84,9 @@ set bus_stage_patterns {
 }
 # A 14 um column left the edges where the bus enters it 3 tracks short at global route.
 set bus_column_width 24.0
+# Each stage column's center, as a fraction of the die's width.
+# At one quarter and three quarters, the path inside a copy (stage 1 to stage 2) and the crossing between two abutted copies (stage 2 of one to stage 1 of the next) both span half the width.
+set bus_column_fractions {1 0.25 2 0.75}
 
 # The bus input buffers stand in columns this far apart, by bit
 set bus_input_columns 4

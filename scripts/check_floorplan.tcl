@@ -210,7 +210,7 @@ result bus_pins [expr {$bus_bits > 0 && ![llength $mismatched]}] \
 set stray {}
 set column_counts {}
 dict for {stage pattern} $bus_stage_patterns {
-  set x_center [expr {$die_width * $stage / 3.0}]
+  set x_center [expr {$die_width * [dict get $bus_column_fractions $stage]}]
   dict set column_counts $stage 0
   foreach inst [$block getInsts] {
     if {![regexp -- $pattern [$inst getName]] || ![[$inst getMaster] isSequential]} continue
