@@ -63,11 +63,11 @@ POWER_GRID_DEF ?= $(LAYOUT_DIR)/5_pdn.def
 
 # Hand-off views and the project's own checks
 include flow/views.mk
-include scripts/scan_shift.mk scripts/clock_checks.mk scripts/ir_checks.mk scripts/fabric_report.mk
-OWN_CHECKS := floorplan-check reset-sim scan-shift slvt-share core-skew
+include scripts/scan_shift.mk scripts/clock_checks.mk scripts/ir_checks.mk scripts/row_timing.mk scripts/fabric_report.mk
+OWN_CHECKS := floorplan-check reset-sim scan-shift slvt-share core-skew row-timing
 # Each own check must reject a bad input
 CHECK_FAILS := designs-check-fails floorplan-check-fails layout-check-fails reset-sim-fails scan-shift-fails slvt-share-fails core-skew-fails \
-  clock-buffer-drop-fails views-check-fails
+  clock-buffer-drop-fails views-check-fails row-timing-fails
 # The checks on sign-off's static IR results, at each bump polarity
 IR_CHECKS := ir-checks power-split
 SIGNOFF_DIR := build/signoff/$(LEVEL)
