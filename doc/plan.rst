@@ -311,7 +311,7 @@ Clocks
      - 666.6 ps (1.5 GHz)
      - 10 ns
      - 20 / 8 ps
-     - west
+     - north, 20 um west of core_clk
    * - reg_clk
      - 10 ns
      - 10 ns
@@ -429,9 +429,13 @@ and IR drop).
 - The through bus runs in a horizontal band 36 um tall across the middle
   of the core, on M4 and M6, from y = 51.30 to 87.48 um (centered in the
   core and snapped to rows, so 36.18 um). No SRAM stands in the band. Its
-  stage-1 flops are fenced into a column 24 um wide at one third of the
-  width and its stage-2 flops at two thirds, so each of the three wire
-  segments is about 117 um long. A 30 um band with 14 um columns left global
+  stage-1 flops are fenced into a column 24 um wide centered at one quarter
+  of the width and its stage-2 flops at three quarters, so the segment
+  between them is about 175 um long and the two port segments about 88 um
+  (release 1.2; 1.0 and 1.1 had the columns at one and two thirds, 117 um
+  each). In an abutted row the crossing from one copy's stage 2 to the next
+  copy's stage 1 then spans half the width, as the segment inside does,
+  where it spanned two thirds before. A 30 um band with 14 um columns left global
   routing short of tracks where the bus enters the columns.
 - The bus input buffers stand in four columns 10 um apart, by bit, from the
   west edge. Each drives a segment of the bus, and packed at the edge they
@@ -439,9 +443,19 @@ and IR drop).
 - Pins: normals and the register port at the north center, prices at the
   south center, the bus on M4 and M6 at west and east with bit ``i`` at the
   same height on both edges, other north and south pins on M5. reg_clk
-  enters at the north center and fabric_clk at the west. core_clk enters at
-  the north edge's middle (x = 175 um), so that the clock tree's trunk is
-  as long to the west lane as to the east lane.
+  enters at the north center. core_clk enters at the north edge's middle
+  (x = 175 um), so that the clock tree's trunk is as long to the west lane
+  as to the east lane.
+- fabric_clk enters on the north edge, on M5, 20 um west of core_clk, and
+  fabric_rst_n one pin step east of it (release 1.2; releases 1.0 and 1.1
+  had both on the west edge, where an abutted neighbor covers them). From
+  there the fabric tree drops to the bus band and branches east and west to
+  the two stage columns. The 20 um keep the two clocks' root buffers, each
+  with its own M5 supply pair, and their first trunk wires apart, and leave
+  both pins clear of the north pin row at both widths. The west edge holds
+  bus_in only and the east edge bus_out only, so every pin stands on an
+  edge that the chip reaches: north, south, or an abutted edge whose
+  partner pin is the neighbor's.
 - Signals route on M1 to M7. M8 and M9 carry power only.
 
 Four-lane derivative
@@ -461,8 +475,8 @@ western two mirrored, beside the same 88.9 um center column. The north
 SRAM row of a slice needs 58.0 um. The extra 10.8 um of core height moves
 the bus band up by two M6 strap pitches (y = 56.70 to 92.88 um), so the
 bus's M6 pins keep their slots between the M6 pairs, and the stage columns
-stand at one and two thirds of 400 um, which makes the bus segments about
-133 um long. core_clk enters at x = 200 um. Every copy of a row sees one
+stand at one and three quarters of 400 um, which makes the segment between
+them about 200 um long and the port segments about 100 um. core_clk enters at x = 200 um. Every copy of a row sees one
 bump polarity, and rows stacked an odd number of pitches apart see the
 other, so both are signed off. The grid has 8 x 3 bumps, 12 of each net at
 either polarity.
@@ -475,8 +489,19 @@ the tree's insertion delay is not charged to the port. With 740.7 ps and
 22 ps of setup uncertainty, the normals inputs leave 386 ps from the pin to
 the first register (333 ps outside), and the prices outputs 349 ps from the
 last register to the pin (370 ps outside). The through bus leaves 380 ps for
-each 117 um segment (267 ps outside, 20 ps uncertainty). The register port
+each 88 um port segment (267 ps outside, 20 ps uncertainty). The register port
 has 5 ns each way of a 10 ns period.
+
+In an abutted row the path from stage 2 of one copy to stage 1 of the next
+has no wire outside the blocks, so the two copies' inside halves share one
+fabric cycle. The 267 ps budgets alone don't close it: each side may take
+666.6 - 267 - 20 = 379.6 ps inside, 759.2 ps for the pair against 646.6 ps.
+Two abutted copies are therefore timed flat from the block's own Liberty
+views, bus_out of one copy to bus_in of the next with fabric_clk at both
+pins together: setup at SS with 5% OCV and 20 ps of uncertainty, hold at
+SS and FF with 8 ps. The check gives the pair's slack and how far apart the
+two pins' clock arrivals may be each way, and fails on negative slack. The
+integration notes give the figures.
 
 The core_clk tree should stay under about 250 ps of insertion at SS, since
 5% OCV acts on the part of the tree that two registers do not share: at
