@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 
-load_stage 12_route
+load_stage 12_eco
 
 # Fill the rows
 filler_placement $fill_cells

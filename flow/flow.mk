@@ -2,11 +2,11 @@
 
 LAYOUT_DIR ?= build/layout
 LAYOUT_STAGES := 1_floorplan 2_pins 3_macros 4_taps 5_pdn 6_scan_swap 7_global_place \
-  8_scan_stitch 9_place 10_cts 11_global_route 12_route 13_finish
+  8_scan_stitch 9_place 10_cts 11_global_route 12_route 12_eco 13_finish
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
-LAYOUT_NETLISTS := $(LAYOUT_DIR)/12_route.v
+LAYOUT_NETLISTS := $(LAYOUT_DIR)/12_eco.v
 PLACED_DEF := $(LAYOUT_DIR)/9_place.def
 POWER_GRID_DEF := $(LAYOUT_DIR)/5_pdn.def
 
@@ -89,7 +89,7 @@ floorplan-check-fails:
 layout-check-fails: $(LAYOUT_DIR)/11_global_route.odb
 	rm -rf $(BUILD_DIR)/layout_check_fails
 	mkdir -p $(BUILD_DIR)/layout_check_fails
-	cp $(LAYOUT_DIR)/11_global_route.odb $(BUILD_DIR)/layout_check_fails/12_route.odb
+	cp $(LAYOUT_DIR)/11_global_route.odb $(BUILD_DIR)/layout_check_fails/12_eco.odb
 	if LAYOUT_DIR=$(BUILD_DIR)/layout_check_fails $(call pnr_command,flow/finish.tcl,$(BUILD_DIR)/layout_check_fails/13_finish.log) \
 	    > $(BUILD_DIR)/layout_check_fails/run.txt 2>&1; then \
 	  echo "The layout check passed a layout without detailed routing"; exit 1; \
