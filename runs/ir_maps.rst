@@ -38,12 +38,13 @@ data clock gate of lane 1, bank 0.
 After the hot-spot work, at both polarities
 -------------------------------------------
 
-The after maps come from the release run, ``make signoff`` in a clean clone
-of commit eb92f5a on layout S4: ``ir_after_home_VDD.png`` and
-``ir_after_home_VSS.png`` from the whole sign-off run at the home polarity,
-and ``ir_after_swapped_VDD.png`` and ``ir_after_swapped_VSS.png`` from its
-IR check at the swapped polarity. ``make ir-checks`` draws them, the same
-way as the before maps, into build/ir_checks.
+The after maps come from the three-lane block's release 1.2 sign-off run,
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit bc1bc71 on
+layout F3: ``ir_after_home_VDD.png`` and ``ir_after_home_VSS.png`` from the
+whole sign-off run at the home polarity, and ``ir_after_swapped_VDD.png``
+and ``ir_after_swapped_VSS.png`` from its IR check at the swapped polarity.
+``make ir-checks`` draws them, the same way as the before maps, into
+build/ir_checks.
 
 .. list-table::
    :header-rows: 1
@@ -54,26 +55,28 @@ way as the before maps, into build/ir_checks.
      - Worst clock cell (VDD drop plus VSS rise)
    * - home
      - 7.07 mV, 1.01%, at the factor table (159.9, 13.0)
-     - 6.79 mV, 0.97%, at lane 0's staging RAM (10.5, 124.9)
-     - 1.33% (9.3 mV), ``clkbuf_leaf_0_core_clk`` at (250.5, 87.2)
+     - 6.80 mV, 0.97%, at lane 2's staging RAM (339.4, 124.9)
+     - 1.17% (8.2 mV), ``clkbuf_leaf_0_core_clk``
    * - swapped
-     - 6.99 mV, 1.00%, at lane 0's staging RAM (10.5, 125.3)
-     - 7.02 mV, 1.00%, at the factor table (159.9, 12.6)
-     - 1.29% (9.0 mV), the same cell
+     - 6.78 mV, 0.97%, at lane 0's staging RAM (10.5, 125.3)
+     - 7.03 mV, 1.00%, at the factor table (159.9, 12.6)
+     - 1.20% (8.4 mV), ``clkbuf_leaf_10__020441_``
 
 No 1 um bin is over the 2.4% limit on either rail at either polarity, and
-all 604 core clock tree cells are within the 1.6% limit at both.
+all 626 core clock tree cells are within the 1.6% limit at both. Release
+1.0's layout S4 read 1.01% / 0.97% at home, 1.00% / 1.00% swapped and
+1.33% / 1.29% at the worst of its 604 clock cells.
 
 Four-lane derivative
 --------------------
 
-The derivative's maps come from its sign-off run on layout Q5, drawn by
-``make ir-checks LEVEL=path_stepper_lanes4`` in the same way:
-``ir_lanes4_home_VDD.png`` and ``ir_lanes4_home_VSS.png`` from the whole
-sign-off run at the home polarity, and ``ir_lanes4_swapped_VDD.png`` and
+The derivative's maps come from its release 1.2 sign-off run,
+``make signoff LEVEL=path_stepper_lanes4 SIGNOFF_ARGS=--record`` in a clean
+clone of commit e5530b2 on layout G2, drawn by ``make ir-checks
+LEVEL=path_stepper_lanes4`` in the same way: ``ir_lanes4_home_VDD.png`` and
+``ir_lanes4_home_VSS.png`` from the whole sign-off run at the home
+polarity, and ``ir_lanes4_swapped_VDD.png`` and
 ``ir_lanes4_swapped_VSS.png`` from its IR check at the swapped polarity.
-The release run, ``make signoff LEVEL=path_stepper_lanes4`` in a clean
-clone of commit 959fca8, drew the same four pictures byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -83,16 +86,17 @@ clone of commit 959fca8, drew the same four pictures byte for byte.
      - VSS rise, worst
      - Worst clock cell (VDD drop plus VSS rise)
    * - home
-     - 7.0 mV, 1.00%, at lane 3's staging RAM (389.4, 136.1)
-     - 7.6 mV, 1.09%, at the factor table (227.7, 12.6)
-     - 1.21% (8.4 mV), ``clkbuf_leaf_27__026084_``
+     - 7.1 mV, 1.02%, at lane 3's staging RAM (389.4, 136.1)
+     - 7.7 mV, 1.10%, at the factor table (227.7, 12.6)
+     - 1.27% (8.9 mV), ``clkbuf_leaf_19__026082_`` at (102.9, 55.9)
    * - swapped
-     - 8.0 mV, 1.14%, at the factor table (227.7, 13.0)
-     - 7.5 mV, 1.07%, at lane 3's staging RAM (389.4, 135.7)
-     - 1.22% (8.6 mV), ``clkbuf_leaf_1_core_clk``
+     - 8.0 mV, 1.15%, at the factor table (227.7, 13.0)
+     - 7.6 mV, 1.09%, at lane 3's staging RAM (389.4, 135.7)
+     - 1.28% (9.0 mV), ``clkbuf_leaf_23__026131_``
 
 No 1 um bin is over the 2.4% limit on either rail at either polarity, and
-all 994 core clock tree cells are within the 1.6% limit at both. The
-static estimate of the floorplan review read 1.41% and 1.45% for the worst
-clock cell, from the three-lane block's instance powers, and was not used
-to judge it.
+all 959 core clock tree cells are within the 1.6% limit at both. Release
+1.1's layout Q5 read 1.00% / 1.09% at home, 1.14% / 1.07% swapped and
+1.21% / 1.22% at the worst of its 994 clock cells; on G2 the two worst
+clock cells at either polarity stand just below and just above the bus band
+(y = 56.7 to 92.9 um) at the stage-1 column, which now stands at x = 100 um.
