@@ -414,12 +414,13 @@ the runs.
        are bus_out, and M8 and M9 carry power only, so the two pins cannot
        be reached. The same holds for release 1.0.
      - serious
-     - Not changed in this release: the plan's pin table puts the fabric
-       clock and reset on the west edge, and the derivative keeps 1.0's
-       pin edges and layers. The integration notes state that each copy
-       needs its fabric_clk and fabric_rst_n fed at the west edge, which
-       an abutted row does not allow, and list it as open.
-     - open
+     - Release 1.1 kept the plan's pin table and listed this as open.
+       Release 1.2 moves both pins to the north edge at both levels, on M5
+       20 um west of core_clk, and the west edge holds bus_in only (see the
+       review of the fabric pin move below).
+     - closed in release 1.2: ``floorplan-check`` (pin_sides) in the
+       release 1.2 sign-off runs at both levels, and
+       ``floorplan-check-fails`` on tests/cases/fabric_pins_west.def
    * - D2. The static estimate that cleared the clock cells took three-lane
        instance powers, which match the four-lane netlist's generated
        names only by chance. Scaled by the estimate's error on an earlier
@@ -484,3 +485,65 @@ bus segments of at most 157 um with +66.9 ps of fabric_clk slack at global
 route; 8 x 3 bumps at x = 25 + 50i and y = 25 + 50j um, each feed point on a
 strap of its own net; chains of 741 or 742 flops on core_clk, 1,058 on
 fabric_clk and 89 on reg_clk.
+
+Review of the fabric pin move
+-----------------------------
+
+The change that moves fabric_clk and fabric_rst_n to the north edge
+(release 1.2) was reviewed against the requirements and the flow before any
+layout. The review found no fault in abutment, once the west and east edges
+hold only the bus pins, nor in scan shift, the fabric reset's length, the
+north pin slots at either width, the port budgets' reference or the views.
+It gave the two faults and the wrong figure below. runs/fabric_pins.rst
+holds the layout runs that judged the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 27. The 267 ps budgets do not close the bus between two abutted
+       copies. Stage 2 of one copy drives stage 1 of the next in one
+       fabric cycle with no wire between them. Each copy may take
+       666.6 - 267 - 20 = 379.6 ps inside, 759.2 ps for the pair against
+       646.6 ps, so two copies that each pass sign-off can miss by up to
+       112.6 ps, and matched clock arrival at the two pins is not enough.
+     - serious
+     - ``make row-timing`` times two abutted copies flat from the block's
+       own Liberty views, bus_out of one to bus_in of the other with
+       fabric_clk at both pins together: setup at SS with 5% OCV and 20 ps,
+       hold at SS and FF with 8 ps. It gives the pair's slack and the
+       allowed difference of the two pins' clock arrivals each way, and
+       fails on negative slack, a missing view or an unread figure. It runs
+       in ``make signoff`` at both levels and in CI at three lanes. The
+       stage columns moved from one and two thirds of the width to one and
+       three quarters, so that the crossing spans half the width as the
+       path inside does: the lead allowed rose from 67.3 to 168.7 ps (three
+       lanes, F1 to F2) and from 43.7 to 118.3 ps (four lanes, G1 to G2).
+       The integration notes give each copy's bus delays and the window.
+     - ``row-timing`` in the release 1.2 sign-off runs at both levels
+       (figures in doc/release_1.2.rst); ``row-timing-fails`` on
+       tests/cases/row_timing_slow.lib and on a missing view, in CI
+   * - 28. The floorplan check's pin-side list says fabric_* west, so after
+       the move both pins count as misplaced and the check fails at both
+       levels.
+     - serious
+     - The rule puts fabric_* on the north edge. The existing bad
+       floorplan still fails, and a second case has every pin on its edge
+       but the two fabric pins on the west edge, which the target requires
+       to be named as the only misplaced pins.
+     - ``floorplan-check`` 15 of 15 on F2 and G2 and in the release 1.2
+       sign-off runs; ``floorplan-check-fails`` in CI
+   * - 29. The fabric branch lengths were understated: 58 and 67 um from
+       the die's middle to each stage column, without the drop of 53 to
+       75 um from the north edge to the bus band.
+     - minor
+     - About 111 to 129 um at 350 um and 124 to 142 um at 400 um, roughly
+       half of the west entry's 233 and 267 um to the far column. The
+       insertion for the integration notes comes from the runs.
+     - ``make fabric-report`` at global route: fabric_clk insertion at SS
+       at the stage columns fell from about 203 ps (S4) to 162 ps (F1) and
+       from about 222 ps (Q5) to 172 ps (G1)

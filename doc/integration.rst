@@ -38,14 +38,88 @@ edge and the prices pins on the south edge share M5 over the same x range,
 so a copy abutted to the north or south would short them, and those edges
 need the channels of the generator and the payoff block.
 
-Note that fabric_clk and fabric_rst_n stand on the west edge, on M4 at
-y = 93.9 um (88.5 um on the three-lane block), beside the bus inputs. In an
-abutted row every copy but the westmost has that edge against its
-neighbour, whose only pins there are the bus outputs, and M8 and M9 carry
-power only, so nothing can reach the two pins there. This is open at both
-levels: to use an abutted row, you must leave a channel at each copy's
-west edge for the fabric clock and reset, which breaks the abutted bus, or
-wait for a release that moves the two pins.
+fabric_clk and fabric_rst_n stand on the north edge, on M5 like the other
+north pins, 20 um west of core_clk: at x = 154.956 and 155.148 um on the
+three-lane block and at x = 180.012 and 180.204 um on the four-lane
+derivative. The west edge holds bus_in only and the east edge bus_out only,
+so in an abutted row every pin is reached: the north and south pins from
+the channels, and each bus pin by its neighbour's partner pin. (Releases
+1.0 and 1.1 had the two fabric pins on the west edge, where an abutted
+neighbour covers them.)
+
+Row of copies
+~~~~~~~~~~~~~
+
+The path from stage 2 of one copy to stage 1 of the next has no wire
+outside the blocks, so the two copies' inside halves share one fabric
+cycle, which the 267 ps port budgets alone do not ensure. ``make
+row-timing`` times two abutted copies flat from the block's own Liberty
+views, bus_out of the west copy to bus_in of the east copy, with fabric_clk
+at both pins together: setup at SS with 5% OCV and 20 ps of uncertainty,
+hold at SS and FF with 8 ps. The views already hold the block's own 5%
+derate, so the pair's setup slack is pessimistic by about 20 ps.
+
+Each copy's delays, from its views (ps). Clock-to-bus_out counts from the
+fabric_clk pin to the bus_out pins, at the load of the next copy's bus_in
+pin; the bus_in figures are how long before and after the clock edge at the
+pin the data must be there (the worst bit of each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner
+     - Clock-to-bus_out, max
+     - Clock-to-bus_out, min
+     - bus_in setup
+     - bus_in hold
+   * - three lanes, SS
+     - 435.6
+     - 279.3
+     - 76.0
+     - 83.8
+   * - three lanes, FF
+     - 238.1
+     - 174.4
+     - 7.4
+     - 74.2
+   * - four lanes, SS
+     - 456.5
+     - 309.1
+     - 81.0
+     - 96.1
+   * - four lanes, FF
+     - 257.1
+     - 191.2
+     - 8.7
+     - 79.8
+
+The pair, and how far apart your fabric tree may deliver the clock to the
+two pins of each abutted pair (ps). Lead is the east copy's pin ahead of
+the west copy's, lag behind it. Your tree's skew between the two pins, with
+its own variation, must stay within this window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup slack, SS
+     - Hold slack, SS / FF
+     - Lead allowed
+     - Lag allowed
+   * - three lanes
+     - 166.4
+     - 210.2 / 102.9
+     - 166.4
+     - 102.9
+   * - four lanes
+     - 118.3
+     - 213.4 / 107.2
+     - 118.3
+     - 107.2
+
+The figures come from the release 1.2 sign-off runs, ``make signoff`` in
+clean clones of bc1bc71 (three lanes, layout F3) and e5530b2 (four lanes,
+layout G2).
 
 Bump grid
 ---------
@@ -102,8 +176,8 @@ clock buffer, counted as VDD drop plus VSS rise, within 1.6% (2% at 1.25
 times). Sign-off's static IR check runs at the home polarity as part of the
 whole sign-off run and again on its own at the swapped polarity. The
 project's clock-buffer supply check then runs on the IR results of both.
-In the release run the worst rail was 1.01% (VDD, home polarity) and the
-worst clock cell 1.33% (home polarity); runs/ir_maps.rst gives both rails
+In the release 1.2 run (layout F3) the worst rail was 1.01% (VDD, home
+polarity) and the worst clock cell 1.20% (swapped polarity); runs/ir_maps.rst gives both rails
 at both polarities. The package and bump drop above M9 is yours to add.
 
 .. list-table::
@@ -117,21 +191,22 @@ at both polarities. The package and bump drop above M9 is yours to add.
    * - core_clk
      - 740.7 ps
      - north, at the die's middle (x = 175 um)
-     - 244.9 / 159.5 ps
+     - 275.2 / 180.0 ps
      - setup uncertainty 22 ps, hold 8 ps
    * - fabric_clk
      - 666.6 ps
-     - west
-     - 191.3 / 131.7 ps
+     - north, 20 um west of core_clk (x = 154.956 um)
+     - 148.5 / 103.2 ps
      - through bus only
    * - reg_clk
      - 10 ns
      - north
-     - 63.3 / 38.4 ps
+     - 62.0 / 37.8 ps
      - register port
 
 The insertion figures are the mean clock arrival at each clock's port
-registers in the release run, which the port budgets count from.
+registers in the three-lane block's release 1.2 sign-off run (layout F3),
+which the port budgets count from.
 
 The other north pins stand either side of the center column's middle. The
 three clocks are asynchronous to each other. Port budgets count from the
@@ -179,7 +254,8 @@ have only an inverted output, so the data shifted out of a chain is
 inverted at each flop that the chain passes through.
 
 The chain lengths in the table come from the scan reports of layout run S4
-(three lanes) and layout Q1 (four lanes).
+(three lanes) and layout Q1 (four lanes); the release 1.2 layouts F3 and G2
+have the same lengths.
 
 .. list-table::
    :header-rows: 1
@@ -400,8 +476,8 @@ Power
 Sign-off computes the power at TT over the power-virus window of the
 testbench workload, and adds to each SRAM instance the estimate that the
 limits give for its macro. The table splits that power into the clock tree,
-the SRAMs and the rest, as ``make power-split`` gave it in the release run
-(layout S4, 154.3 mW, the same as sign-off's power check). The
+the SRAMs and the rest, as ``make power-split`` gave it in the release 1.2
+run (layout F3, 152.8 mW, the same as sign-off's power check). The
 clock tree is every buffer and clock gate of the core_clk tree as traced
 from its pin, together with the buffers of the fabric_clk and reg_clk trees
 and any other clock gate. The flops' own clock pins count in the rest.
@@ -415,24 +491,24 @@ and any other clock gate. The flops' own clock pins count in the rest.
      - At 1.25 times (mW)
      - Share
    * - Clock tree
-     - 666
-     - 15.8
-     - 19.8
-     - 10.3%
+     - 676
+     - 15.9
+     - 19.9
+     - 10.4%
    * - SRAMs (estimate)
      - 13
      - 44.6
      - 55.7
-     - 28.9%
+     - 29.2%
    * - Rest
-     - 232,947
-     - 93.9
-     - 117.3
-     - 60.8%
+     - 236,590
+     - 92.3
+     - 115.4
+     - 60.4%
    * - Total
-     - 233,626
-     - 154.3
-     - 192.8
+     - 237,279
+     - 152.8
+     - 191.1
      - 100%
 
 The SRAM row is an estimate. Of its 44.6 mW, 28.6 mW is the limits'
@@ -495,13 +571,14 @@ takes one path every 144 core_clk cycles against 192.
    * - Core
      - 395.604 x 144.72 um, from (2.16, 2.16) um
    * - Utilization
-     - 54.8% at the floorplan, 59.4% placed (115,271 cells, layout Q5)
+     - 54.8% at the floorplan, 59.4% placed (114,707 cells, layout G2)
    * - Pins
      - as the three-lane block, the bus band 5.4 um higher (y = 56.70 to
-       92.88 um), fabric_clk and fabric_rst_n at y = 93.9 um
+       92.88 um), fabric_clk and fabric_rst_n on the north edge at
+       x = 180.012 and 180.204 um, 20 um west of core_clk
 
-Copies abut east to west only, as for the three-lane block, and the
-fabric clock and reset pins have the same limit (Placement and abutment).
+Copies abut east to west only, as for the three-lane block, with the
+fabric clock and reset on the north edge (Placement and abutment).
 
 The bump columns stand at x = 25 + 50i um (i = 0 to 7) and the rows at
 y = 25 + 50j um (j = 0 to 2), so 24 bumps land on the block: 12 VDD and 12
@@ -519,30 +596,31 @@ and swaps it. Both polarities are signed off.
      - Insertion at the port registers, SS / FF
      - Port register skew, SS / FF (limit)
    * - core_clk
-     - 276.8 / 179.9 ps
-     - 15.6 / 15.0 ps (37.0 ps)
+     - 276.7 / 176.5 ps
+     - 11.5 / 7.9 ps (37.0 ps)
    * - fabric_clk
-     - 204.1 / 145.0 ps
-     - 3.8 / 3.7 ps (33.3 ps)
+     - 163.7 / 112.9 ps
+     - 3.4 / 3.3 ps (33.3 ps)
    * - reg_clk
-     - 64.3 / 39.0 ps
-     - 0.5 / 0.6 ps (500 ps)
+     - 63.2 / 38.6 ps
+     - 0.5 / 0.7 ps (500 ps)
 
-The insertion and skew figures come from the derivative's sign-off run on
-layout Q5. Its hold margin at the fast corner is +6.2 ps (Q5), above the
+The insertion and skew figures come from the derivative's release 1.2
+sign-off run on layout G2 (make signoff in a clean clone of e5530b2). Its
+hold margin at the fast corner is +5.8 ps, above the
 5 ps that the flow keeps for the chip's top, where hold reads 4 to 6 ps
 worse than in the block alone. The core skew over every core_clk register
-and SRAM clock pin is 39.0 ps at SS and 40.4 ps at FF.
+and SRAM clock pin is 29.7 ps at SS and 31.8 ps at FF.
 
-The static drop of the derivative at the power-virus power (193.7 mW) is
-1.00% on VDD and 1.09% on VSS at the home polarity and 1.14% and 1.07% at
-the swapped one, and the worst clock cell loses 1.21% and 1.22%
-(runs/ir_maps.rst). The power splits into the clock tree (1,075 instances,
-20.8 mW, 26.0 mW at 1.25 times), the SRAMs (55.4 mW, 69.2 mW, an estimate,
+The static drop of the derivative at the power-virus power (198.6 mW) is
+1.02% on VDD and 1.10% on VSS at the home polarity and 1.15% and 1.09% at
+the swapped one, and the worst clock cell loses 1.27% and 1.28%
+(runs/ir_maps.rst). The power splits into the clock tree (1,020 instances,
+21.8 mW, 27.2 mW at 1.25 times), the SRAMs (55.4 mW, 69.2 mW, an estimate,
 of which 36.1 mW is the limits' per-SRAM estimate) and the rest
-(117.5 mW, 146.9 mW).
+(121.5 mW, 151.8 mW).
 
-Scan chain lengths at four lanes are in the scan table above (layout Q1, whose chains Q5 keeps).
+Scan chain lengths at four lanes are in the scan table above (layout Q1, whose chain lengths Q5 and G2 keep).
 
 What was not checked
 --------------------

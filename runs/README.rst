@@ -195,8 +195,55 @@ of each run that decided something.
      - 0 short, 583 in reserve
      - 0
      - \-
+   * - F1, three lanes, fabric pins on the north edge (release 1.2)
+     - GDS
+     - +12.6 / 0 at global route
+     - +55.4
+     - +6.7 (flow, both corners)
+     - 0 short, 267 in reserve
+     - 0
+     - \-
+   * - F2, F1 with the stage columns at 1/4 and 3/4
+     - GDS; sign-off failed hold at FF by 2.3 ps
+     - +6.1 / 0 at global route
+     - +70.0
+     - +5.9 (flow, both corners)
+     - 0 short, 188 in reserve
+     - 0
+     - \-
+   * - F3, F2 with the hold ECO stage (release 1.2 layout)
+     - GDS, SIGNOFF PASS
+     - +6.1 / 0 at global route
+     - +70.0
+     - +7.6 (flow, both corners)
+     - 0 short, 188 in reserve
+     - 0
+     - 14,708.6
+   * - G1, four lanes, fabric pins on the north edge
+     - GDS
+     - +6.3 / 0 at global route
+     - +63.8
+     - +2.3 (flow, both corners)
+     - 0 short, 649 in reserve
+     - 0
+     - \-
+   * - G2 (= G3 with the ECO stage), columns at 1/4 and 3/4 (release 1.2
+       layout)
+     - GDS, SIGNOFF PASS
+     - +10.8 / 0 at global route
+     - +64.8
+     - +5.9 (flow, both corners)
+     - 0 short, 436 in reserve
+     - 0
+     - 18,913.0
 
-With both levels, ``.ci/run`` passed 29 of 29 steps in a clean clone with
+For release 1.2, ``.ci/run`` passed 31 of 31 steps in a clean clone of
+59db73f with an empty HOME in 24 minutes, beside the derivative's release
+run: the row timing and its bad inputs, and the floorplan check's new bad
+case, joined the three-lane steps. Its layouts have the final DEFs of F3
+and G2.
+
+Before release 1.2, with both levels, ``.ci/run`` passed 29 of 29 steps in a clean clone with
 an empty HOME in 19 minutes on commit 667b266, and again on adcac96
 (the derivative's release record), with nothing else running:
 the three-lane steps below and, at the same time, the derivative's sign-off
@@ -250,3 +297,5 @@ Records
 - `Release run <signoff_release.rst>`_: SIGNOFF PASS on layout S4 from a clean clone, and the release bars.
 - `Release 1.1 runs <signoff_1.1.rst>`_: both levels' sign-off runs for release 1.1, with the derivative's release run on layout Q5.
 - `Four-lane derivative layout <layout_lanes4.rst>`_: runs Q1 to Q5, the core skew fix, and the lanes' logic by slice.
+- `Fabric pins on the north edge <fabric_pins.rst>`_: runs F1 to F3 and G1 to G3 against S4 and Q5, at placement, global route and in the row timing.
+- `Release 1.2 runs <signoff_1.2.rst>`_: both levels' sign-off runs for release 1.2, the failed first three-lane run, and the release runs.
