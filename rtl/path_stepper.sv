@@ -284,6 +284,7 @@ module path_stepper #(
   ps_output #(.LANES(LANES)) u_output (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .test_enable   (scan_en),
     .run           (run),
     .group_count   (group_count),
     .lane_ob_valid (lane_ob_valid),

@@ -115,6 +115,7 @@ module ps_lane_back #(
   ) u_buffer (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (test_enable),
     .run         (run),
     .write       (price_valid & ~back_stall),
     .write_asset (price_asset),

@@ -5,6 +5,7 @@ module ps_out_buffer #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic run,
   input  logic write,
   input  logic [2:0] write_asset,
@@ -28,15 +29,30 @@ module ps_out_buffer #(
   logic [1:0] read_pointer;
   logic [1:0] count;
   logic commit;
+  logic tag_enable;
+  logic tag_clk;
 
   // Assets arrive in the order 4 to 7, then 0 to 3, so asset 3 completes the beat
   assign commit = write && write_asset == LAST_ASSET;
 
   // Fill the beat in place. Prices are never negative, so sign bits are not stored.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (write && write_pointer == 2'(i)) begin
-        data[i][write_asset] <= write_price;
+  // Each word has its own clock gate, which opens only on the edge that writes it.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    for (genvar asset = 0; asset < 8; asset++) begin : g_asset
+      logic word_enable;
+      logic word_clk;
+
+      assign word_enable = write && write_pointer == 2'(entry) && write_asset == 3'(asset);
+
+      ps_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (word_enable),
+        .test_enable (test_enable),
+        .gclk        (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        data[entry][asset] <= write_price;
       end
     end
   end
@@ -66,14 +82,24 @@ module ps_out_buffer #(
   end
 
   // Count the steps and paths of the beats that leave
-  always_ff @(posedge clk) begin
+  // The tags also return to their start on reset and while the run is off, so their gate opens then too.
+  assign tag_enable = ob_pop | ~run | ~rst_n;
+
+  ps_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (tag_enable),
+    .test_enable (test_enable),
+    .gclk        (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
     if (!rst_n) begin
       ob_path <= 16'(LANE);
       ob_step <= '0;
     end else if (!run) begin
       ob_path <= 16'(LANE);
       ob_step <= '0;
-    end else if (ob_pop) begin
+    end else begin
       ob_step <= ob_step + 6'd1;
       if (ob_step == 6'd63) begin
         ob_path <= ob_path + 16'(LANES);

@@ -4,6 +4,7 @@ module ps_output #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_enable,
   input  logic                   run,
   input  logic [15:0]            group_count,
   input  logic [LANES-1:0]       lane_ob_valid,
@@ -31,6 +32,9 @@ module ps_output #(
   logic                 skid_valid;
   logic [BEAT_W-1:0]    skid_beat;
   logic                 advance;
+  logic                 out_clk;
+  logic                 skid_load;
+  logic                 skid_clk;
   logic [LANES-1:0]     lane_current;
   logic                 beat_left_port;
   logic [COUNT_W-1:0]   beats_total;
@@ -88,17 +92,30 @@ module ps_output #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      out_beat <= skid_valid ? skid_beat : merge_beat;
-    end
+  // Clock the output beat on an advance and the skid beat while it is empty
+  ps_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (test_enable),
+    .gclk        (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_beat <= skid_valid ? skid_beat : merge_beat;
   end
 
   // The skid entry loads on every edge while it is empty, so its enable does not depend on prices_ready.
-  always_ff @(posedge clk) begin
-    if (!skid_valid) begin
-      skid_beat <= merge_beat;
-    end
+  assign skid_load = ~skid_valid;
+
+  ps_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (test_enable),
+    .gclk        (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_beat <= merge_beat;
   end
 
   assign prices_valid = out_valid & rst_n;

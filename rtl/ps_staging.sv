@@ -25,6 +25,8 @@ module ps_staging (
   logic         read_now;
   logic         write_now;
   logic         buffer_full;
+  logic         take;
+  logic         holder_clk;
 
   // Give the port to a read, else to a write into a word already read
   assign read_now = read_pending & ~stall;
@@ -51,10 +53,18 @@ module ps_staging (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!holder_full && in_valid) begin
-      holder <= in_data;
-    end
+  // Clock the holder only on the edge that takes a beat
+  assign take = ~holder_full & in_valid;
+
+  ps_clock_gate u_holder_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (test_enable),
+    .gclk        (holder_clk)
+  );
+
+  always_ff @(posedge holder_clk) begin
+    holder <= in_data;
   end
 
   assign in_ready = ~holder_full;
