@@ -1,7 +1,7 @@
 # Path stepper synthesis
 
 # Read the words of the command line
-set options [dict create lanes 4 threads 4 vts RVT,LVT,SLVT out build/synth sdc constraints/path_stepper_func.sdc rtl {}]
+set options [dict create lanes 4 threads 4 vts RVT,LVT,SLVT out build/synth sdc constraints/path_stepper_func.sdc gate_lead 70 rtl {}]
 foreach word $argv {
   if {![regexp {^(\w+)=(.*)$} $word -> key value] || ![dict exists $options $key]} {
     error "unknown word $word"
@@ -61,6 +61,13 @@ read_sdc -read_dir /opt/signoff [dict get $options sdc]
 # Port budgets count from the mean clock arrival at the registers, not from the clock pin.
 # A zero latency makes synthesis take the tree as balanced, so a port path is not charged the depth of the tree.
 set_clock_latency 0 [all_clocks]
+
+# Clock the gates ahead of their registers
+# The tree balances the registers, so a gate's own clock pin takes the edge a gate delay and a small subtree earlier
+# (about 70 ps at SS), and its enable must arrive that much sooner than a register's data.
+set gate_clocks [get_pins -hierarchical *u_icg/CLK]
+puts "Clock gates led by [dict get $options gate_lead] ps: [llength $gate_clocks]"
+set_clock_latency -[dict get $options gate_lead] $gate_clocks
 
 # Build
 synthesize -stages $out/stages
