@@ -48,6 +48,40 @@ proc read_constraints {} {
   source $platform/setRC.tcl
 }
 
+# Count the port budgets as sign-off does at each corner
+# Sign-off loads one corner a session and counts the budgets from the register nearest that corner's mean arrival.
+# With both corners loaded the helper takes one register for both, which can sit several ps from the fast corner's
+# choice and hide hold misses on input ports. The budgets here count from the slow corner's register, and the hold
+# side is shifted by the fast corner's arrival difference between the fast corner's register and that one.
+proc flow_port_budget {clock} {
+  set found [::clock_arrival::sinks $clock]
+  set name [get_name [lindex [get_clocks $clock] 0]]
+  if {![dict size $found]} {
+    return [dict create reference [list -clock $name] max 0.0 min 0.0]
+  }
+  set sides {max slow min fast}
+  if {[dict size $found] == 1} {
+    set sides [list max [lindex $found 0] min [lindex $found 0]]
+  }
+  set chosen {}
+  foreach {side corner} $sides {
+    if {![dict exists $found $corner]} {
+      error "no $corner corner among the clock arrivals of $name ([dict keys $found])"
+    }
+    set pins [dict get $found $corner]
+    set mean [::clock_arrival::mean $pins]
+    set ranked [lmap {pin time} $pins { list [expr {abs($time - $mean)}] [get_full_name $pin] $pin }]
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset label pin
+    dict set chosen $side [list $pin $label $corner]
+  }
+  lassign [dict get $chosen max] reference reference_label
+  lassign [dict get $chosen min] hold_pin hold_label hold_corner
+  set hold_times [dict get $found $hold_corner]
+  set shift [expr {[dict get $hold_times $hold_pin] - [dict get $hold_times $reference]}]
+  puts [format "Port budgets of %s from %s, hold shifted by %+.1f ps to %s" $name $reference_label $shift $hold_label]
+  dict create reference [list -clock $name -reference_pin $reference] max 0.0 min $shift
+}
+
 proc load_stage {name} {
   global layout_dir
   puts "Loading $layout_dir/$name.odb"
@@ -174,5 +208,41 @@ proc report_stage_timing {name} {
     report_checks -path_delay min -corner fast -group_path_count 1 -digits 1
   }
   tee -file $file -append -quiet { report_design_area }
+  report_gate_enables $file
   puts "Wrote $file"
+}
+
+# Enable slack of the clock gates at the slow corner
+# A gate's clock pin takes the edge ahead of the registers behind it, so its enable has less time than their data.
+# The merge's output gate takes prices_ready from its pin and is listed apart.
+proc report_gate_enables {file} {
+  set enables [get_pins -quiet *u_icg/ENA]
+  if {![llength $enables]} {
+    error "no clock gate enable found"
+  }
+  with_output_to_variable ends {
+    report_checks -path_delay max -corner slow -to $enables -format end -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint
+  }
+  set slacks {}
+  foreach line [split $ends \n] {
+    if {[regexp {^(\S+/ENA)\s.*\s(-?[0-9.]+) \((MET|VIOLATED)\)$} $line match pin slack]} {
+      lappend slacks [list $slack $pin]
+    }
+  }
+  if {[llength $slacks] != [llength $enables]} {
+    error "[llength $slacks] of [llength $enables] clock gate enables timed"
+  }
+  set slacks [lsort -real -index 0 $slacks]
+  set merge [lsearch -inline -index 1 $slacks u_output.u_out_gate.u_icg/ENA]
+  set out [open $file a]
+  puts $out "\nClock gate enables at the slow corner: [llength $slacks] gates, worst [lindex $slacks 0 0] ps at [lindex $slacks 0 1]"
+  if {$merge ne ""} {
+    puts $out "Merge output gate: [lindex $merge 0] ps"
+  }
+  foreach entry [lrange $slacks 0 9] {
+    puts $out [format "  %9.1f  %s" {*}$entry]
+  }
+  close $out
+  puts "Clock gate enables at the slow corner: worst [lindex $slacks 0 0] ps at [lindex $slacks 0 1][expr {$merge ne "" ? ", merge output gate [lindex $merge 0] ps" : ""}]"
 }
