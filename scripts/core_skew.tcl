@@ -79,17 +79,28 @@ if {$extract_to ne ""} {
   exit 0
 }
 
-# Read the parasitics
-puts "Reading $spef_file"
-if {$spef_file eq "" || ![file readable $spef_file]} {
-  result spef 0 "no SPEF at '$spef_file'"
+# Read the parasitics, or estimate them from placement on a layout not yet routed
+# The estimate serves to judge the tree before detailed routing, and is reported as such.
+set estimate [setting CORE_SKEW_ESTIMATE ""]
+if {$estimate eq "placement"} {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  result spef 1 "none, wires estimated from placement"
+} elseif {$estimate ne ""} {
+  result spef 0 "unknown estimate '$estimate'"
   finish
+} else {
+  puts "Reading $spef_file"
+  if {$spef_file eq "" || ![file readable $spef_file]} {
+    result spef 0 "no SPEF at '$spef_file'"
+    finish
+  }
+  if {[catch {read_spef $spef_file} message]} {
+    result spef 0 "$spef_file could not be read: $message"
+    finish
+  }
+  result spef 1 $spef_file
 }
-if {[catch {read_spef $spef_file} message]} {
-  result spef 0 "$spef_file could not be read: $message"
-  finish
-}
-result spef 1 $spef_file
 
 # Read the constraints with the tree in place
 set ::clock_tree_built 1
