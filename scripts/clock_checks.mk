@@ -12,7 +12,7 @@ SLVT_LAYOUT ?= $(LAYOUT_DIR)/13_finish.odb
 SLVT_LIMIT ?= 28
 SLVT_BAD_DEF ?= tests/cases/slvt_heavy.def
 
-.PHONY: core-skew core-skew-fails core-skew-spef slvt-share slvt-share-fails
+.PHONY: core-skew core-skew-stage core-skew-fails core-skew-spef slvt-share slvt-share-fails
 
 # Run the skew check on one corner: database, SPEF, corner, output folder
 core_skew = CORE_SKEW_DB=$(1) CORE_SKEW_SPEF=$(2) CORE_SKEW_CORNER=$(3) CORE_SKEW_DIR=$(4) \
@@ -27,6 +27,18 @@ core-skew:
 	$(call core_skew,$(CORE_SKEW_DB),$(CORE_SKEW_SPEF_FF),FF,$(CLOCK_CHECKS_DIR)) || failed="$$failed FF"; \
 	if [ -n "$$failed" ]; then echo "Core skew FAILED at$$failed"; exit 1; fi; \
 	echo "Core skew passed at SS and FF"
+
+# The same check on a stage before detailed routing, with wires estimated from placement
+CORE_SKEW_STAGE ?= 10_cts
+core-skew-stage:
+	@mkdir -p $(CLOCK_CHECKS_DIR)/$(CORE_SKEW_STAGE)
+	failed=""; \
+	for corner in SS FF; do \
+	  CORE_SKEW_ESTIMATE=placement $(call core_skew,$(LAYOUT_DIR)/$(CORE_SKEW_STAGE).odb,,$$corner,$(CLOCK_CHECKS_DIR)/$(CORE_SKEW_STAGE)) \
+	    || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Core skew at $(CORE_SKEW_STAGE) FAILED at$$failed"; exit 1; fi; \
+	echo "Core skew at $(CORE_SKEW_STAGE) passed at SS and FF"
 
 # Parasitics of the layout with the platform's rules, for runs without hand-off SPEF
 core-skew-spef:
@@ -62,7 +74,22 @@ slvt-share-fails:
 	  echo "The SLVT share check rejected $(SLVT_BAD_DEF), as it must"; \
 	fi
 
-# Registers behind the RTL's clock gates, and the ungated ones by unit, in the synthesized netlist
-.PHONY: clock-gating
+# Registers behind the RTL's clock gates, and every ungated register group with its reason, in the synthesized netlist
+CLOCK_GATING_REASONS ?= scripts/clock_gating_reasons.txt
+CLOCK_GATING_BAD ?= tests/cases/ungated_enable.v
+.PHONY: clock-gating clock-gating-fails
 clock-gating: $(SYNTH_NETLIST)
-	$(PYTHON) scripts/clock_gating.py $(SYNTH_NETLIST)
+	$(PYTHON) scripts/clock_gating.py --reasons $(CLOCK_GATING_REASONS) $(SYNTH_NETLIST)
+
+# The test netlist holds an 8-bit skid beat on hold multiplexers that no reason covers, and nothing else wrong
+clock-gating-fails:
+	@mkdir -p $(CLOCK_CHECKS_DIR)/bad
+	if $(PYTHON) scripts/clock_gating.py --reasons $(CLOCK_GATING_REASONS) $(CLOCK_GATING_BAD) \
+	    | tee $(CLOCK_CHECKS_DIR)/bad/clock_gating.log; then \
+	  echo "The clock gating check passed $(CLOCK_GATING_BAD)"; exit 1; \
+	elif ! grep -q '^FAIL  ungated u_output.skid_beat: ' $(CLOCK_CHECKS_DIR)/bad/clock_gating.log \
+	    || [ "$$(grep -c '^FAIL  ' $(CLOCK_CHECKS_DIR)/bad/clock_gating.log)" != 2 ]; then \
+	  echo "The clock gating check did not reject $(CLOCK_GATING_BAD) for its ungated skid beat alone"; exit 1; \
+	else \
+	  echo "The clock gating check rejected $(CLOCK_GATING_BAD) for its ungated skid beat, as it must"; \
+	fi
