@@ -63,11 +63,12 @@ POWER_GRID_DEF ?= $(LAYOUT_DIR)/5_pdn.def
 
 # Hand-off views and the project's own checks
 include flow/views.mk
-include scripts/scan_shift.mk scripts/clock_checks.mk scripts/ir_checks.mk scripts/row_timing.mk scripts/fabric_report.mk
-OWN_CHECKS := floorplan-check reset-sim scan-shift slvt-share core-skew row-timing
+include scripts/scan_shift.mk scripts/clock_checks.mk scripts/ir_checks.mk scripts/row_timing.mk scripts/fabric_report.mk scripts/ordinary_power.mk
+include scripts/gate_mutants.mk
+OWN_CHECKS := floorplan-check reset-sim scan-shift slvt-share core-skew row-timing clock-gating
 # Each own check must reject a bad input
 CHECK_FAILS := designs-check-fails floorplan-check-fails layout-check-fails reset-sim-fails scan-shift-fails slvt-share-fails core-skew-fails \
-  clock-buffer-drop-fails views-check-fails row-timing-fails
+  clock-buffer-drop-fails views-check-fails row-timing-fails clock-gating-fails
 # The checks on sign-off's static IR results, at each bump polarity
 IR_CHECKS := ir-checks power-split
 SIGNOFF_DIR := build/signoff/$(LEVEL)
@@ -218,8 +219,8 @@ signoff:
 
 # Continuous integration
 # Both levels run side by side, each in its own build folder, with pinned thread counts that together fit the machine.
-TEST_STEPS_path_stepper := designs-check bench synth layout early equiv views views-check $(OWN_CHECKS) $(CHECK_FAILS)
-TEST_STEPS_path_stepper_lanes4 := bench synth layout early equiv floorplan-check reset-sim
+TEST_STEPS_path_stepper := designs-check bench synth layout early equiv views views-check $(OWN_CHECKS) $(CHECK_FAILS) gate-mutants
+TEST_STEPS_path_stepper_lanes4 := bench synth layout early equiv floorplan-check reset-sim clock-gating gate-mutants
 TEST_THREADS_path_stepper := PNR_THREADS=6 SIGNOFF_JOBS=8
 TEST_THREADS_path_stepper_lanes4 := PNR_THREADS=8 SIGNOFF_JOBS=4
 
