@@ -1,9 +1,9 @@
 # Equivalence check against the RTL
 
-set options [dict create netlist {} rtl {} lanes 4 out build/eqcheck stages {} threads 4 budget 1800]
+set options [dict create netlist {} rtl {} lanes 4 out build/eqcheck stages {} threads 4 budget 1800 clock_gates {}]
 foreach word $argv {
   if {![regexp {^(\w+)=(.*)$} $word -> key value] || ![dict exists $options $key]} {
-    puts stderr "usage: tclsh tools/eqcheck.tcl netlist=FILE rtl=FILE,... \[lanes=N out=DIR stages=DIR threads=N budget=SECONDS\]"
+    puts stderr "usage: tclsh tools/eqcheck.tcl netlist=FILE rtl=FILE,... \[lanes=N out=DIR stages=DIR threads=N budget=SECONDS clock_gates=as_enables\]"
     exit 2
   }
   dict set options $key $value
@@ -94,6 +94,10 @@ puts $job "coarse_cells: true"
 puts $job "clock: \['core_clk', 'fabric_clk', 'reg_clk'\]"
 puts $job "control_rule: off"
 puts $job "constants: {scan_en: 0}"
+# Against an RTL that holds its registers with multiplexers, a library clock gate may stand for the enable
+if {[dict get $options clock_gates] ne ""} {
+  puts $job "clock_gates: [dict get $options clock_gates]"
+}
 if {[llength $hints]} {
   puts $job "hints: \[[join $hints ", "]\]"
 }

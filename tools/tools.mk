@@ -18,6 +18,8 @@ synth_command = $(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT)
 PNR_TOOL := laypnr
 PNR_THREADS ?= 8
 pnr_command = $(PNR_TOOL) -no_init -no_splash -threads $(PNR_THREADS) -exit -log $(2) $(1)
+# Options of the router's own that flow stages take from a hook file
+export PNR_HOOKS := tools/pnr_hooks.tcl
 
 # Simulation
 SIM_TOOL := poppy
@@ -32,6 +34,10 @@ EQUIV_BUDGET ?= 1800
 EQUIV_SCRIPT := tools/eqcheck.tcl
 equiv_command = tclsh $(EQUIV_SCRIPT) netlist=$(1) rtl=$(call comma_list,$(RTL_FILES)) \
   lanes=$(LANES) out=$(EQUIV_DIR) stages=$(SYNTH_DIR)/stages threads=$(EQUIV_THREADS) budget=$(EQUIV_BUDGET)
+
+# Equivalence with an earlier release's RTL, whose registers hold with multiplexers where the netlist has clock gates
+equiv_release_command = tclsh $(EQUIV_SCRIPT) netlist=$(1) rtl=$(call comma_list,$(2)) \
+  lanes=$(LANES) out=$(EQUIV_DIR)/release threads=$(EQUIV_THREADS) budget=$(EQUIV_BUDGET) clock_gates=as_enables
 
 # Tool versions for the run records
 tool_versions = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --version; eqcheck --version
