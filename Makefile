@@ -180,6 +180,17 @@ equiv: $(SYNTH_NETLIST)
 	  touch $(STAMP_DIR)/equiv.pass; \
 	fi
 
+# Equivalence of the synthesized netlist with release 1.2's RTL, the clock gates taken as load enables
+# It runs outside CI: at three lanes the check left 5,729 compare points undecided after 1,800 s.
+RELEASE_RTL_COMMIT ?= e6c9872
+RELEASE_RTL_DIR := $(BUILD_DIR)/release_rtl
+.PHONY: equiv-release
+equiv-release: $(SYNTH_NETLIST)
+	rm -rf $(RELEASE_RTL_DIR)
+	mkdir -p $(RELEASE_RTL_DIR)
+	git archive $(RELEASE_RTL_COMMIT) rtl | tar -x -C $(RELEASE_RTL_DIR)
+	$(call equiv_release_command,$(SYNTH_NETLIST),$(addprefix $(abspath $(RELEASE_RTL_DIR))/,$(RTL_FILES)))
+
 # Sign-off runs
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)

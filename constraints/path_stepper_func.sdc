@@ -42,57 +42,50 @@ set_load 10 [get_ports {prices_valid prices_data* prices_path* prices_step*}]
 # Port budgets count from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
 
-# Shift the hold budgets to the fast corner's reference register
+# Offsets of the port budgets, which the layout flow gives
 # Sign-off times one corner a session and counts the budgets from the register nearest that corner's mean arrival.
-# The layout flow loads both corners at once, so it counts from the slow corner's register and moves the hold
-# budgets by the fast corner's difference between the two registers. Without the flow both shifts are zero.
+# The layout flow loads both corners at once, so it counts from the slow corner's register, moves the hold budgets
+# by the fast corner's difference to the fast corner's register, and before routing adds an allowance for what
+# routing takes from hold. Without the flow every offset is zero.
 proc port_budget {clock} {
   if {[info commands flow_port_budget] ne ""} {
     return [flow_port_budget $clock]
   }
-  dict create reference [at_mean_arrival $clock] max 0.0 min 0.0
-}
-
-proc input_budget {budget side delay} {
-  expr {$delay + [dict get $budget $side]}
-}
-
-proc output_budget {budget side delay} {
-  expr {$delay - [dict get $budget $side]}
+  dict create reference [at_mean_arrival $clock] input_max 0.0 input_min 0.0 output_max 0.0 output_min 0.0
 }
 
 # core_clk: normals stream
 set core_budget [port_budget core_clk]
 set normals_in [get_ports {normals_valid normals_data*}]
-set_input_delay {*}[dict get $core_budget reference] -max [input_budget $core_budget max 333] $normals_in
-set_input_delay {*}[dict get $core_budget reference] -min [input_budget $core_budget min 0] $normals_in
-set_output_delay {*}[dict get $core_budget reference] -max [output_budget $core_budget max 333] [get_ports normals_ready]
-set_output_delay {*}[dict get $core_budget reference] -min [output_budget $core_budget min 0] [get_ports normals_ready]
+set_input_delay {*}[dict get $core_budget reference] -max [expr {333 + [dict get $core_budget input_max]}] $normals_in
+set_input_delay {*}[dict get $core_budget reference] -min [expr {0 + [dict get $core_budget input_min]}] $normals_in
+set_output_delay {*}[dict get $core_budget reference] -max [expr {333 + [dict get $core_budget output_max]}] [get_ports normals_ready]
+set_output_delay {*}[dict get $core_budget reference] -min [expr {0 + [dict get $core_budget output_min]}] [get_ports normals_ready]
 
 # core_clk: prices stream
 set prices_out [get_ports {prices_valid prices_data* prices_path* prices_step*}]
-set_input_delay {*}[dict get $core_budget reference] -max [input_budget $core_budget max 370] [get_ports prices_ready]
-set_input_delay {*}[dict get $core_budget reference] -min [input_budget $core_budget min 0] [get_ports prices_ready]
-set_output_delay {*}[dict get $core_budget reference] -max [output_budget $core_budget max 370] $prices_out
-set_output_delay {*}[dict get $core_budget reference] -min [output_budget $core_budget min 0] $prices_out
+set_input_delay {*}[dict get $core_budget reference] -max [expr {370 + [dict get $core_budget input_max]}] [get_ports prices_ready]
+set_input_delay {*}[dict get $core_budget reference] -min [expr {0 + [dict get $core_budget input_min]}] [get_ports prices_ready]
+set_output_delay {*}[dict get $core_budget reference] -max [expr {370 + [dict get $core_budget output_max]}] $prices_out
+set_output_delay {*}[dict get $core_budget reference] -min [expr {0 + [dict get $core_budget output_min]}] $prices_out
 
 # fabric_clk: through bus
 set fabric_budget [port_budget fabric_clk]
 set bus_in [get_ports {bus_in_data* bus_in_ctrl*}]
 set bus_out [get_ports {bus_out_data* bus_out_ctrl*}]
-set_input_delay {*}[dict get $fabric_budget reference] -max [input_budget $fabric_budget max 267] $bus_in
-set_input_delay {*}[dict get $fabric_budget reference] -min [input_budget $fabric_budget min 0] $bus_in
-set_output_delay {*}[dict get $fabric_budget reference] -max [output_budget $fabric_budget max 267] $bus_out
-set_output_delay {*}[dict get $fabric_budget reference] -min [output_budget $fabric_budget min 0] $bus_out
+set_input_delay {*}[dict get $fabric_budget reference] -max [expr {267 + [dict get $fabric_budget input_max]}] $bus_in
+set_input_delay {*}[dict get $fabric_budget reference] -min [expr {0 + [dict get $fabric_budget input_min]}] $bus_in
+set_output_delay {*}[dict get $fabric_budget reference] -max [expr {267 + [dict get $fabric_budget output_max]}] $bus_out
+set_output_delay {*}[dict get $fabric_budget reference] -min [expr {0 + [dict get $fabric_budget output_min]}] $bus_out
 
 # reg_clk: register port
 set reg_budget [port_budget reg_clk]
 set reg_in [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set reg_out [get_ports {reg_ack reg_rdata*}]
-set_input_delay {*}[dict get $reg_budget reference] -max [input_budget $reg_budget max 5000] $reg_in
-set_input_delay {*}[dict get $reg_budget reference] -min [input_budget $reg_budget min 0] $reg_in
-set_output_delay {*}[dict get $reg_budget reference] -max [output_budget $reg_budget max 5000] $reg_out
-set_output_delay {*}[dict get $reg_budget reference] -min [output_budget $reg_budget min 0] $reg_out
+set_input_delay {*}[dict get $reg_budget reference] -max [expr {5000 + [dict get $reg_budget input_max]}] $reg_in
+set_input_delay {*}[dict get $reg_budget reference] -min [expr {0 + [dict get $reg_budget input_min]}] $reg_in
+set_output_delay {*}[dict get $reg_budget reference] -max [expr {5000 + [dict get $reg_budget output_max]}] $reg_out
+set_output_delay {*}[dict get $reg_budget reference] -min [expr {0 + [dict get $reg_budget output_min]}] $reg_out
 
 # Scan ports
 # Chains 0 to 29 run on core_clk, chain 30 on fabric_clk and chain 31 on reg_clk. The tester uses the scan ports in shift mode only, so here each is bounded to one period of its chain's clock and has no hold check.

@@ -52,12 +52,16 @@ proc read_constraints {} {
 # Sign-off loads one corner a session and counts the budgets from the register nearest that corner's mean arrival.
 # With both corners loaded the helper takes one register for both, which can sit several ps from the fast corner's
 # choice and hide hold misses on input ports. The budgets here count from the slow corner's register, and the hold
-# side is shifted by the fast corner's arrival difference between the fast corner's register and that one.
+# side is moved by the fast corner's arrival difference between the fast corner's register and that one. A stage
+# that repairs before detailed routing also sets port_hold_allowance, which tightens the hold budgets by what
+# routing later takes from the port paths.
 proc flow_port_budget {clock} {
   set found [::clock_arrival::sinks $clock]
   set name [get_name [lindex [get_clocks $clock] 0]]
+  set allowance [expr {[info exists ::port_hold_allowance] ? $::port_hold_allowance : 0.0}]
   if {![dict size $found]} {
-    return [dict create reference [list -clock $name] max 0.0 min 0.0]
+    return [dict create reference [list -clock $name] input_max 0.0 input_min [expr {-$allowance}] \
+      output_max 0.0 output_min [expr {-$allowance}]]
   }
   set sides {max slow min fast}
   if {[dict size $found] == 1} {
@@ -78,8 +82,10 @@ proc flow_port_budget {clock} {
   lassign [dict get $chosen min] hold_pin hold_label hold_corner
   set hold_times [dict get $found $hold_corner]
   set shift [expr {[dict get $hold_times $hold_pin] - [dict get $hold_times $reference]}]
-  puts [format "Port budgets of %s from %s, hold shifted by %+.1f ps to %s" $name $reference_label $shift $hold_label]
-  dict create reference [list -clock $name -reference_pin $reference] max 0.0 min $shift
+  puts [format "Port budgets of %s from %s, hold moved by %+.1f ps to %s, allowance %.1f ps" \
+    $name $reference_label $shift $hold_label $allowance]
+  dict create reference [list -clock $name -reference_pin $reference] input_max 0.0 \
+    input_min [expr {$shift - $allowance}] output_max 0.0 output_min [expr {-$shift - $allowance}]
 }
 
 proc load_stage {name} {

@@ -41,13 +41,19 @@ if {$before >= $hold_margin} {
 }
 report_checks -path_delay min -group_path_count 10 -format end
 
+# Take the router's own hold repair options from the tool hooks, if a build names them
+set hold_repair_options {}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
 # Buffer the misses, with the nets as routed so far
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement
 global_route -end_incremental

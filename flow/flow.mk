@@ -14,6 +14,7 @@ layout_script = flow/$(shell echo $(1) | sed 's/^[0-9]*_//').tcl
 layout_common := flow/common.tcl flow/settings.tcl
 # Scripts that a stage sources besides its own
 layout_inputs_5_pdn := flow/grid.tcl
+layout_inputs_12_eco := $(PNR_HOOKS)
 
 # Sum a stage's inputs into a stamp that is rewritten only when the sum changes
 layout_stamp = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new \

@@ -113,9 +113,20 @@ set fabric_clk_box [lindex [[lindex [[$block findBTerm fabric_clk] getBPins] 0] 
 puts [format "Placed fabric_clk %.3f um west of core_clk, fabric_rst_n beside it, on the north edge" \
   [dbu_to_um [expr {([$core_clk_box xMin] - [$fabric_clk_box xMin])}]]]
 
-# Place the prices pins centered on the south edge
+# Center the prices pins in the gap between the two south tables
+# The drift and factor tables stand on the south edge either side of these pins. A pin under a table's corner would
+# draw its wire through the narrow channel below the table, where the wires of the pins beside it already crowd.
 set south [concat prices_valid prices_ready [bit_list prices_step*] [bit_list prices_path*] [bit_list prices_data*]]
-edge_row $south $half [expr {$center_x - [llength $south] * $step / 2}] 1
+set rams [find_rams]
+set gap_x0 [expr {[plan_value center_x0] + [dbu_to_um [[[dict get $rams drift -] getMaster] getWidth]]}]
+set gap_x1 [expr {[plan_value center_x1] - [dbu_to_um [[[dict get $rams factor -] getMaster] getWidth]]}]
+set south_width [expr {[llength $south] * $step}]
+if {$south_width > $gap_x1 - $gap_x0} {
+  error [format "the prices pins need %.2f um, and the south tables leave %.2f um" $south_width [expr {$gap_x1 - $gap_x0}]]
+}
+edge_row $south $half [expr {($gap_x0 + $gap_x1 - $south_width) / 2}] 1
+puts [format "Prices pins from x = %.2f um, %.2f um clear of each south table" \
+  [expr {($gap_x0 + $gap_x1 - $south_width) / 2}] [expr {($gap_x1 - $gap_x0 - $south_width) / 2}]]
 
 # Check that every pin is placed
 set missing {}
