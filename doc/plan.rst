@@ -385,6 +385,86 @@ the reg_clk chain, each at most about 1,500 flops. A chain never ends on a
 synchronizer's first stage. The scan ports stand in the RTL with outputs tied
 low, and the chains are stitched after placement.
 
+Clock gating
+------------
+
+A register group that shares one load enable and holds 8 bits or more sits
+behind a clock gate of its own (ASAP7 ICG in ``ps_clock_gate``), which takes
+scan_en on its test pin. Each gate's enable covers every condition under
+which its registers change, resets and run clears included. Gates in front of
+the lanes' output buffers, staging holders and the output merge hang from the
+free core_clk, never from a lane's stopped clock, since those units are never
+stalled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Gates
+     - Enable
+   * - Front and back end of each lane
+     - one an end
+     - NOT that end's stall
+   * - SRAM macro and its output register
+     - two a macro
+     - the macro's access, and the read in flight
+   * - Output buffer price words, 31 bits each
+     - 24 a lane (3 entries of 8 assets)
+     - a write to that entry and asset
+   * - Output buffer path and step tags, 22 bits
+     - one a lane
+     - a pop, OR NOT run, OR the core reset
+   * - Staging holder, 128 bits
+     - one a lane
+     - the holder is empty AND in_valid
+   * - Merge output beat, 278 bits
+     - one
+     - NOT out_valid OR prices_ready
+   * - Merge skid beat, 278 bits
+     - one
+     - NOT skid_valid
+   * - Initial log prices, drift write buffer, register read hold
+     - one a 32-bit word
+     - a write to that word (OR the core reset for the initial log prices),
+       or a finished access for the read hold
+
+The tags return to their start on reset and while run is low, so their gate
+opens on both. Dropping the reset term alone changes nothing that the ports
+show, because the core reset clears run on its first edge and the gate then
+opens through NOT run.
+
+These groups stay on the free clock, each for the reason given:
+
+- The through bus's two stages. The block does not interpret the bus's
+  control bits, so it has no enable for them.
+- The synchronizers, which sample on every edge.
+- The input registers (skid and main beats, 256 bits). They take
+  normals_data straight from the pins with a zero minimum input delay and
+  hold the block's tightest hold paths at FF. Without their multiplexers
+  those paths would be shorter still and cost hold buffers, for gates that
+  open on a third to 44% of cycles.
+- The beat counters of the input and the merge and the staging write
+  counters, which step on a third or more of a run's cycles and load their
+  start on every edge between runs.
+- The register port on reg_clk, whose 10 ns period leaves little to save.
+- The register port's copies of a transfer on core_clk and the group count
+  and factor write buffer in ``ps_regs`` (124 bits), which load only on a
+  register write. They keep their multiplexers in this release.
+- Groups under 8 bits, which a gate would not pay for.
+
+``make clock-gating`` lists every ungated group with its reason and fails on
+a group of 8 bits or more with a load enable and no reason. In the
+synthesized netlists 16,657 of 18,336 registers (90.8%) sit behind 136 gates
+at three lanes and 21,695 of 23,401 (92.7%) behind 172 gates at four, which is
+96.9% and 97.5% of the core_clk registers.
+
+A gate's clock pin takes the edge a gate delay and a small subtree ahead of
+the registers behind it (about 70 ps at SS), so an enable has that much less
+time than a register's data. Synthesis charges every gate's clock pin with a
+70 ps lead, and each layout stage reports the gates' enable slack at SS. The
+merge's output gate is the tightest, since its enable comes from
+prices_ready, 370 ps after the register mean.
+
 Floorplan
 ---------
 
@@ -425,7 +505,9 @@ and IR drop).
   bank 0 need 58.0 um, so the outline holds four lanes at most, and the
   macro stage stops when a lane's SRAMs overrun its slice.
 - The weight tables stand on the north edge at the center, the factor and
-  drift tables on the south edge either side of the prices pins.
+  drift tables on the south edge either side of the prices pins. The prices
+  pins are centered in the gap between the two tables, about 6 um clear of
+  each, so that no pin stands under a table's corner.
 - The through bus runs in a horizontal band 36 um tall across the middle
   of the core, on M4 and M6, from y = 51.30 to 87.48 um (centered in the
   core and snapped to rows, so 36.18 um). No SRAM stands in the band. Its

@@ -152,3 +152,40 @@ Center
 the tables to the sequencers while ``run`` is high and to ``ps_regs``
 otherwise. ``ps_input`` takes beats only while ``run`` is high and fewer than
 ``64 LANES group_count`` have been taken.
+
+Clock gates
+-----------
+
+Every clock gate is a ``ps_clock_gate`` with ``test_enable`` on scan_en.
+Registers behind a gate are written without a hold branch, so a gated
+register's ``always_ff`` loads on every edge of its gated clock. The gates
+on the free core_clk are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Registers
+     - Enable
+   * - ``ps_out_buffer`` ``g_entry[e].g_asset[a].u_word_gate``
+     - ``data[e][a]``, 31 bits
+     - ``write && write_pointer == e && write_asset == a``
+   * - ``ps_out_buffer`` ``u_tag_gate``
+     - ``ob_path``, ``ob_step``
+     - ``ob_pop | ~run | ~rst_n``
+   * - ``ps_staging`` ``u_holder_gate``
+     - ``holder``, 128 bits
+     - ``~holder_full & in_valid``
+   * - ``ps_output`` ``u_out_gate``
+     - ``out_beat``, 278 bits
+     - ``advance`` (``~out_valid | prices_ready``)
+   * - ``ps_output`` ``u_skid_gate``
+     - ``skid_beat``, 278 bits
+     - ``~skid_valid``
+
+The tags still decode reset and run inside their gated block, since the gate
+opens for both. ``scripts/clock_gating_reasons.txt`` lists the register
+groups that stay on the free clock and why, and ``make clock-gating`` checks
+the netlist against it. ``make gate-mutants`` breaks each of these enables in
+a copy of the RTL and runs the bench and the unit benches of the output
+buffer (``tb/unit/out_buffer``) and the merge (``tb/unit/output``) on it.
