@@ -4,7 +4,7 @@
 # run, with gaps on the input and stalls on the output, gives the power of ordinary traffic beside it. It judges
 # nothing, and reads the level's own configuration with only the workload changed.
 ORDINARY_POWER_DIR ?= $(BUILD_DIR)/ordinary_power
-ORDINARY_POWER_RUN ?= test=random +seed=1
+ORDINARY_POWER_RUN ?= test=random,seed=1
 ORDINARY_POWER_COMMON := signoff/path_stepper.common.toml
 
 .PHONY: ordinary-power
