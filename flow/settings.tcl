@@ -145,7 +145,7 @@ set ram_delay_buffer BUFx4_ASAP7_75t_SL
 set hold_margin 5.0
 # Detailed routing took up to 4.3 ps of hold from the normals_data paths that global routing had repaired to the
 # margin (layout H2), so the stages that repair before routing ask the port paths for this much more.
-set port_hold_allowance 6.0
+set routing_hold_allowance 6.0
 
 # Routing
 set layer_adjustment 0.25
