@@ -24,7 +24,7 @@ module ps_out_buffer #(
   localparam int DEPTH = HIGH_WATER + 1;
   localparam logic [2:0] LAST_ASSET = 3'd3;
 
-  logic [30:0] data [DEPTH][8];
+  logic [DEPTH*8*31-1:0] stored;
   logic [1:0] write_pointer;
   logic [1:0] read_pointer;
   logic [1:0] count;
@@ -36,11 +36,13 @@ module ps_out_buffer #(
   assign commit = write && write_asset == LAST_ASSET;
 
   // Fill the beat in place. Prices are never negative, so sign bits are not stored.
-  // Each word has its own clock gate, which opens only on the edge that writes it.
+  // Each word has its own clock gate, which opens only on the edge that writes it. The words are separate registers
+  // and not an array, since an array written under 24 clocks reads as a memory that no cell library holds.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     for (genvar asset = 0; asset < 8; asset++) begin : g_asset
       logic word_enable;
       logic word_clk;
+      logic [30:0] word;
 
       assign word_enable = write && write_pointer == 2'(entry) && write_asset == 3'(asset);
 
@@ -52,8 +54,10 @@ module ps_out_buffer #(
       );
 
       always_ff @(posedge word_clk) begin
-        data[entry][asset] <= write_price;
+        word <= write_price;
       end
+
+      assign stored[31*(8*entry+asset) +: 31] = word;
     end
   end
 
@@ -113,9 +117,9 @@ module ps_out_buffer #(
   always_comb begin
     for (int a = 0; a < 8; a++) begin
       case (read_pointer)
-        2'd0: ob_data[32*a +: 32] = {1'b0, data[0][a]};
-        2'd1: ob_data[32*a +: 32] = {1'b0, data[1][a]};
-        default: ob_data[32*a +: 32] = {1'b0, data[2][a]};
+        2'd0: ob_data[32*a +: 32] = {1'b0, stored[31*a +: 31]};
+        2'd1: ob_data[32*a +: 32] = {1'b0, stored[31*(8+a) +: 31]};
+        default: ob_data[32*a +: 32] = {1'b0, stored[31*(16+a) +: 31]};
       endcase
     end
   end
