@@ -547,3 +547,66 @@ holds the layout runs that judged the change.
      - ``make fabric-report`` at global route: fabric_clk insertion at SS
        at the stage columns fell from about 203 ps (S4) to 162 ps (F1) and
        from about 222 ps (Q5) to 172 ps (G1)
+
+Clock gating (release 1.3)
+--------------------------
+
+The plan to gate the output buffers, staging holders, output merge and
+input registers (release 1.3) was reviewed against the requirements and the
+release 1.2 RTL before the RTL changed. The review recomputed the gating
+shares (75.1% and 73.2%), the 4,460 registers on hold multiplexers, the
+load rates of the buffer words and holders, the enable cost of about 70 ps
+and the prices_ready budget, and found them right. It counted about 108 new
+gates at four lanes and 82 at three, and noted that the merge's gates open
+on every power-virus cycle. runs/clock_gating.rst holds the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30. The output buffer's tags lose their reset and run clear. They
+       return to LANE and 0 on reset and when run falls, and step on a pop.
+       With a gate opened by the pop alone no edge reaches them while the
+       buffer is empty, so after a one-group run at three lanes the next
+       run's first beat carries path 3, and after power-up the tags are
+       never set.
+     - serious
+     - The tags' enable is the pop OR NOT run OR the reset, as the initial
+       log prices' gates already have their write OR the reset.
+     - ``make gate-mutants`` at both levels: the pop-only enable fails the
+       locked bench's stalls run (and five other runs), the run-free enable
+       fails the stalls run, and the reset-free enable survives as
+       equivalent, since the core reset clears run on its first edge and
+       the gate opens one edge later; the output buffer's unit bench; the
+       reset simulation in the release 1.3 sign-off runs
+   * - 31. Gating the input registers shortens the tightest hold paths.
+       normals_data reaches them with a zero minimum input delay, and the
+       hold ECO on F3 added 1,409 buffers for 91 endpoints. Without their
+       multiplexers each of the 256 paths is about one cell shorter, for
+       gates that open on a third to 44% of cycles. The plan also named the
+       wrong enables.
+     - minor
+     - The input registers stay on their multiplexers and are listed in the
+       gating report with that reason.
+     - ``make clock-gating`` at both levels, in CI and sign-off; the ECO
+       stage's report at FF: F3 read -3.2 ps before its ECO (91 ends, 1,409
+       buffers), H5 +5.7 ps (no ECO) and J4 +3.5 ps (one end, one buffer),
+       with the per-corner port budgets (runs/clock_gating.rst)
+   * - 32. Skew and the clock-cell supply loss cannot be judged at
+       placement. The tree is built after placement, the static clock-cell
+       estimate needs instance powers of the new netlist, and about 82 new
+       branches each put a 52 to 61 ps gate in front of their registers.
+     - minor
+     - Core skew and the register mean are judged with the core-skew check
+       at SS and FF on the clock-tree stage and at global route
+       (``make core-skew-stage``), and the clock-cell loss comes from
+       sign-off's IR check on the first routed layout of each level at both
+       polarities.
+     - ``core-skew-stage`` on H5 (50.7 / 48.6 ps) and J4 (40.9 / 38.0 ps)
+       at SS / FF; ``core-skew`` and ``ir-checks`` in the release 1.3
+       sign-off runs (three lanes: 48.0 / 44.9 ps, worst clock cell 1.23%
+       of 1,502)

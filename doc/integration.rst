@@ -33,6 +33,11 @@ layer (M4 or M6), so that copies of the block abut east to west with no
 routing between them. bus_out is bus_in delayed by exactly two fabric_clk
 cycles, in the same bit order.
 
+The prices pins stand in one row on the south edge, centered in the gap
+between the drift and factor tables and 6.0 um clear of each: from
+x = 127.00 um on the three-lane block and from x = 194.79 um on the
+four-lane derivative (release 1.3; they began 8.2 um further west before).
+
 Copies abut east to west only. The normals and register pins on the north
 edge and the prices pins on the south edge share M5 over the same x range,
 so a copy abutted to the north or south would short them, and those edges
@@ -73,15 +78,15 @@ pin the data must be there (the worst bit of each).
      - bus_in setup
      - bus_in hold
    * - three lanes, SS
-     - 435.6
-     - 279.3
-     - 76.0
-     - 83.8
+     - 381.6
+     - 245.5
+     - 95.1
+     - 66.8
    * - three lanes, FF
-     - 238.1
-     - 174.4
-     - 7.4
-     - 74.2
+     - 215.0
+     - 155.1
+     - 19.6
+     - 57.6
    * - four lanes, SS
      - 456.5
      - 309.1
@@ -107,19 +112,19 @@ its own variation, must stay within this window.
      - Lead allowed
      - Lag allowed
    * - three lanes
-     - 166.4
-     - 210.2 / 102.9
-     - 166.4
-     - 102.9
+     - 156.0
+     - 184.8 / 98.4
+     - 156.0
+     - 98.4
    * - four lanes
      - 118.3
      - 213.4 / 107.2
      - 118.3
      - 107.2
 
-The figures come from the release 1.2 sign-off runs, ``make signoff`` in
-clean clones of bc1bc71 (three lanes, layout F3) and e5530b2 (four lanes,
-layout G2).
+The figures come from the release 1.3 sign-off runs, ``make signoff`` in
+clean clones of b64e332 (three lanes, layout H5) and 390e0fa (four lanes,
+layout J4).
 
 Bump grid
 ---------
@@ -176,8 +181,8 @@ clock buffer, counted as VDD drop plus VSS rise, within 1.6% (2% at 1.25
 times). Sign-off's static IR check runs at the home polarity as part of the
 whole sign-off run and again on its own at the swapped polarity. The
 project's clock-buffer supply check then runs on the IR results of both.
-In the release 1.2 run (layout F3) the worst rail was 1.01% (VDD, home
-polarity) and the worst clock cell 1.20% (swapped polarity); runs/ir_maps.rst gives both rails
+In the release 1.3 run (layout H5) the worst rail was 1.03% (VDD, home
+polarity) and the worst clock cell 1.23% (swapped polarity); runs/ir_maps.rst gives both rails
 at both polarities. The package and bump drop above M9 is yours to add.
 
 .. list-table::
@@ -191,22 +196,24 @@ at both polarities. The package and bump drop above M9 is yours to add.
    * - core_clk
      - 740.7 ps
      - north, at the die's middle (x = 175 um)
-     - 275.2 / 180.0 ps
+     - 272.9 / 174.2 ps
      - setup uncertainty 22 ps, hold 8 ps
    * - fabric_clk
      - 666.6 ps
      - north, 20 um west of core_clk (x = 154.956 um)
-     - 148.5 / 103.2 ps
+     - 151.5 / 95.5 ps
      - through bus only
    * - reg_clk
      - 10 ns
      - north
-     - 62.0 / 37.8 ps
+     - 61.6 / 37.7 ps
      - register port
 
 The insertion figures are the mean clock arrival at each clock's port
-registers in the three-lane block's release 1.2 sign-off run (layout F3),
-which the port budgets count from.
+registers in the three-lane block's release 1.3 sign-off run (layout H5),
+which the port budgets count from. The clock gates of release 1.3 put one
+level in front of most core_clk registers, so the mean over all registers
+rose to 293.3 ps at SS.
 
 The other north pins stand either side of the center column's middle. The
 three clocks are asynchronous to each other. Port budgets count from the
@@ -476,8 +483,8 @@ Power
 Sign-off computes the power at TT over the power-virus window of the
 testbench workload, and adds to each SRAM instance the estimate that the
 limits give for its macro. The table splits that power into the clock tree,
-the SRAMs and the rest, as ``make power-split`` gave it in the release 1.2
-run (layout F3, 152.8 mW, the same as sign-off's power check). The
+the SRAMs and the rest, as ``make power-split`` gave it in the release 1.3
+run (layout H5, 153.8 mW, the same as sign-off's power check). The
 clock tree is every buffer and clock gate of the core_clk tree as traced
 from its pin, together with the buffers of the fabric_clk and reg_clk trees
 and any other clock gate. The flops' own clock pins count in the rest.
@@ -491,24 +498,24 @@ and any other clock gate. The flops' own clock pins count in the rest.
      - At 1.25 times (mW)
      - Share
    * - Clock tree
-     - 676
-     - 15.9
-     - 19.9
-     - 10.4%
+     - 1,559
+     - 16.3
+     - 20.4
+     - 10.6%
    * - SRAMs (estimate)
      - 13
      - 44.6
      - 55.7
-     - 29.2%
+     - 29.0%
    * - Rest
-     - 236,590
-     - 92.3
-     - 115.4
+     - 227,553
+     - 92.9
+     - 116.1
      - 60.4%
    * - Total
-     - 237,279
-     - 152.8
-     - 191.1
+     - 229,125
+     - 153.8
+     - 192.2
      - 100%
 
 The SRAM row is an estimate. Of its 44.6 mW, 28.6 mW is the limits'
@@ -605,8 +612,10 @@ and swaps it. Both polarities are signed off.
      - 63.2 / 38.6 ps
      - 0.5 / 0.7 ps (500 ps)
 
-The insertion and skew figures come from the derivative's release 1.2
-sign-off run on layout G2 (make signoff in a clean clone of e5530b2). Its
+The derivative is not signed off at release 1.3 (its layout J4 misses
+setup at SS by 3.5 ps on normals_data input paths), so the figures here
+stay those of release 1.2. The insertion and skew figures come from the
+derivative's release 1.2 sign-off run on layout G2 (make signoff in a clean clone of e5530b2). Its
 hold margin at the fast corner is +5.8 ps, above the
 5 ps that the flow keeps for the chip's top, where hold reads 4 to 6 ps
 worse than in the block alone. The core skew over every core_clk register

@@ -38,9 +38,9 @@ data clock gate of lane 1, bank 0.
 After the hot-spot work, at both polarities
 -------------------------------------------
 
-The after maps come from the three-lane block's release 1.2 sign-off run,
-``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit bc1bc71 on
-layout F3: ``ir_after_home_VDD.png`` and ``ir_after_home_VSS.png`` from the
+The after maps come from the three-lane block's release 1.3 sign-off run,
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit b64e332 on
+layout H5: ``ir_after_home_VDD.png`` and ``ir_after_home_VSS.png`` from the
 whole sign-off run at the home polarity, and ``ir_after_swapped_VDD.png``
 and ``ir_after_swapped_VSS.png`` from its IR check at the swapped polarity.
 ``make ir-checks`` draws them, the same way as the before maps, into
@@ -54,18 +54,20 @@ build/ir_checks.
      - VSS rise, worst
      - Worst clock cell (VDD drop plus VSS rise)
    * - home
-     - 7.07 mV, 1.01%, at the factor table (159.9, 13.0)
-     - 6.80 mV, 0.97%, at lane 2's staging RAM (339.4, 124.9)
-     - 1.17% (8.2 mV), ``clkbuf_leaf_0_core_clk``
+     - 7.23 mV, 1.03%, at the factor table (168.2, 13.0)
+     - 6.68 mV, 0.95%, at lane 2's staging RAM (339.4, 124.9)
+     - 1.20% (8.4 mV), ``clkbuf_2_0__f__020555_``
    * - swapped
-     - 6.78 mV, 0.97%, at lane 0's staging RAM (10.5, 125.3)
-     - 7.03 mV, 1.00%, at the factor table (159.9, 12.6)
-     - 1.20% (8.4 mV), ``clkbuf_leaf_10__020441_``
+     - 6.65 mV, 0.95%, at lane 0's staging RAM (10.5, 125.3)
+     - 7.15 mV, 1.02%, at the factor table (168.2, 12.6)
+     - 1.23% (8.6 mV), ``clkbuf_1_0__f_core_clk``
 
 No 1 um bin is over the 2.4% limit on either rail at either polarity, and
-all 626 core clock tree cells are within the 1.6% limit at both. Release
-1.0's layout S4 read 1.01% / 0.97% at home, 1.00% / 1.00% swapped and
-1.33% / 1.29% at the worst of its 604 clock cells.
+all 1,502 core clock tree cells, the new gates' subtrees included, are
+within the 1.6% limit at both. Release 1.2's layout F3 read 1.01% / 0.97%
+at home, 0.97% / 1.00% swapped and 1.17% / 1.20% at the worst of its 626
+clock cells. The factor table stands 8.3 um further east than on F3, since
+it follows the prices pins.
 
 Four-lane derivative
 --------------------
