@@ -53,15 +53,16 @@ proc read_constraints {} {
 # With both corners loaded the helper takes one register for both, which can sit several ps from the fast corner's
 # choice and hide hold misses on input ports. The budgets here count from the slow corner's register, and the hold
 # side is moved by the fast corner's arrival difference between the fast corner's register and that one. A stage
-# that repairs before detailed routing also sets port_hold_allowance, which tightens the hold budgets by what
-# routing later takes from the port paths.
+# that repairs before detailed routing also sets port_hold_allowance and port_setup_allowance, which tighten the hold
+# and setup budgets by what routing and sign-off's own reference and extraction later take from the port paths.
 proc flow_port_budget {clock} {
   set found [::clock_arrival::sinks $clock]
   set name [get_name [lindex [get_clocks $clock] 0]]
   set allowance [expr {[info exists ::port_hold_allowance] ? $::port_hold_allowance : 0.0}]
+  set setup_allowance [expr {[info exists ::port_setup_allowance] ? $::port_setup_allowance : 0.0}]
   if {![dict size $found]} {
-    return [dict create reference [list -clock $name] input_max 0.0 input_min [expr {-$allowance}] \
-      output_max 0.0 output_min [expr {-$allowance}]]
+    return [dict create reference [list -clock $name] input_max $setup_allowance input_min [expr {-$allowance}] \
+      output_max $setup_allowance output_min [expr {-$allowance}]]
   }
   set sides {max slow min fast}
   if {[dict size $found] == 1} {
@@ -82,10 +83,10 @@ proc flow_port_budget {clock} {
   lassign [dict get $chosen min] hold_pin hold_label hold_corner
   set hold_times [dict get $found $hold_corner]
   set shift [expr {[dict get $hold_times $hold_pin] - [dict get $hold_times $reference]}]
-  puts [format "Port budgets of %s from %s, hold moved by %+.1f ps to %s, allowance %.1f ps" \
-    $name $reference_label $shift $hold_label $allowance]
-  dict create reference [list -clock $name -reference_pin $reference] input_max 0.0 \
-    input_min [expr {$shift - $allowance}] output_max 0.0 output_min [expr {-$shift - $allowance}]
+  puts [format "Port budgets of %s from %s, hold moved by %+.1f ps to %s, allowance %.1f ps hold, %.1f ps setup" \
+    $name $reference_label $shift $hold_label $allowance $setup_allowance]
+  dict create reference [list -clock $name -reference_pin $reference] input_max $setup_allowance \
+    input_min [expr {$shift - $allowance}] output_max $setup_allowance output_min [expr {-$shift - $allowance}]
 }
 
 proc load_stage {name} {

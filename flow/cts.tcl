@@ -56,6 +56,7 @@ detailed_placement
 # The port budgets count from the tree's mean arrival, so the constraints are read again now that it exists.
 set ::clock_tree_built 1
 set ::port_hold_allowance $routing_hold_allowance
+set ::port_setup_allowance $routing_setup_allowance
 read_constraints
 estimate_parasitics -placement
 

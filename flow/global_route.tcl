@@ -7,6 +7,7 @@ load_stage 10_cts
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 set ::port_hold_allowance $routing_hold_allowance
+set ::port_setup_allowance $routing_setup_allowance
 read_constraints
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -146,6 +146,12 @@ set hold_margin 5.0
 # Detailed routing took up to 4.3 ps of hold from the normals_data paths that global routing had repaired to the
 # margin (layout H2), so the stages that repair before routing ask the port paths for this much more.
 set routing_hold_allowance 6.0
+# Sign-off read the normals_data paths 7.3 ps slower than the flow did after routing (layout J4, four lanes: flow
+# +3.8 ps, sign-off -3.5 ps), since it counts from its own reference register and extracts the routed wires itself.
+# The global route's clock wires had put the input registers 26 ps later at FF than sign-off did, so the hold repair
+# had padded those paths until their setup was gone. The stages that repair before routing ask the port paths for this
+# much more setup, which the hold repair leaves alone.
+set routing_setup_allowance 10.0
 
 # Routing
 set layer_adjustment 0.25
