@@ -22,16 +22,16 @@ path_stepper_lanes4,bench_lanes,4
 path_stepper_lanes4,bench_path_cycles,144
 path_stepper_lanes4,bench_virus_end_ns,93069
 path_stepper_lanes4,bench_virus_start_ns,91790
-path_stepper_lanes4,cell_area_um2,18913
+path_stepper_lanes4,cell_area_um2,18296.4
 path_stepper_lanes4,core_area_um2,57251.8
 path_stepper_lanes4,die_area_um2,60000
 path_stepper_lanes4,excepted_endpoints,460
 path_stepper_lanes4,exceptions,26
-path_stepper_lanes4,hold_slack_ns,0.005774
+path_stepper_lanes4,hold_slack_ns,0.005831
 path_stepper_lanes4,max_delays_ns,11.4073
 path_stepper_lanes4,period_ns,0.7407
-path_stepper_lanes4,power_mw,198.617
-path_stepper_lanes4,setup_slack_ns,0.023792
-path_stepper_lanes4,synth_cells,103633
-path_stepper_lanes4,timed_endpoints,99780
-path_stepper_lanes4,wire_length_um,1.29527e+06
+path_stepper_lanes4,power_mw,186.928
+path_stepper_lanes4,setup_slack_ns,0.013375
+path_stepper_lanes4,synth_cells,97762
+path_stepper_lanes4,timed_endpoints,99976
+path_stepper_lanes4,wire_length_um,1.26874e+06
