@@ -594,8 +594,9 @@ on every power-virus cycle. runs/clock_gating.rst holds the runs.
        gating report with that reason.
      - ``make clock-gating`` at both levels, in CI and sign-off; the ECO
        stage's report at FF: F3 read -3.2 ps before its ECO (91 ends, 1,409
-       buffers), H5 +5.7 ps (no ECO) and J4 +3.5 ps (one end, one buffer),
-       with the per-corner port budgets (runs/clock_gating.rst)
+       buffers), H5 +5.7 ps and H6 +6.7 ps (no ECO), J4 +3.5 ps and J5
+       +3.0 ps (one end, one buffer each), with the per-corner port
+       budgets (runs/clock_gating.rst)
    * - 32. Skew and the clock-cell supply loss cannot be judged at
        placement. The tree is built after placement, the static clock-cell
        estimate needs instance powers of the new netlist, and about 82 new
@@ -606,7 +607,8 @@ on every power-virus cycle. runs/clock_gating.rst holds the runs.
        (``make core-skew-stage``), and the clock-cell loss comes from
        sign-off's IR check on the first routed layout of each level at both
        polarities.
-     - ``core-skew-stage`` on H5 (50.7 / 48.6 ps) and J4 (40.9 / 38.0 ps)
+     - ``core-skew-stage`` on H6 (50.7 / 48.8 ps) and J5 (41.0 / 37.7 ps)
        at SS / FF; ``core-skew`` and ``ir-checks`` in the release 1.3
-       sign-off runs (three lanes: 48.0 / 44.9 ps, worst clock cell 1.23%
-       of 1,502)
+       sign-off runs (three lanes, H6: 47.8 / 45.1 ps, worst clock cell
+       1.24% of 1,502; four lanes, J5: 45.0 / 43.8 ps, worst clock cell 1.25%
+       of 1,183)

@@ -31,8 +31,11 @@ Changes
   flow/common.tcl): the flow counts them from the slow corner's reference
   register and moves the hold side to the fast corner's register, as
   sign-off does in its one-corner sessions. The clock-tree and global-route
-  stages tighten the port hold budgets by 6 ps for what routing takes.
-  Without the flow the constraints read as before.
+  stages tighten the port hold budgets by 6 ps for what routing takes, and
+  the port setup budgets by 10 ps (6d10fd1), which the hold repair leaves
+  alone: on layout J4 it had padded the four-lane normals_data paths until
+  sign-off read them at -3.5 ps. Without the flow the constraints read as
+  before.
 - The ECO stage pads only the ends that miss the hold margin, through an
   option of the router's own in tools/pnr_hooks.tcl.
 - Pins (flow/pins.tcl): the prices pins are centered in the gap between the
@@ -61,32 +64,36 @@ afd2825d... (four lanes) by sha256.
 Sign-off
 --------
 
-- Three lanes, layout H5: ``make signoff SIGNOFF_ARGS=--record`` in a clean
-  clone of b64e332 ended SIGNOFF PASS (28 passed) with every own check
+- Three lanes, layout H6: ``make signoff SIGNOFF_ARGS=--record`` in a clean
+  clone of 6d10fd1 ended SIGNOFF PASS (28 passed) with every own check
   passing: sign-off's IR check at the swapped polarity, the clock-buffer
   check and drop maps at both polarities, core skew, SLVT share, scan
   shift through all 32 chains, the floorplan check, the reset simulation,
-  the power split, the row timing and the gating report. Setup +18.9 ps at
-  SS, hold +5.7 ps at FF, port skew 20.4 ps, IR 1.03% / 0.95% at home and
-  0.95% / 1.02% swapped, worst clock cell 1.23% of 1,502, core skew 48.0 /
-  44.9 ps, SLVT 19.14%, 90,546 placed cells, 153.8 mW. Its record is in
-  runs/signoff.csv.
-- Four lanes, layout J4: ``make signoff LEVEL=path_stepper_lanes4
-  SIGNOFF_ARGS=--record`` in a clean clone of 390e0fa failed sign-off's
-  setup check at SS by 3.5 ps on 13 paths from normals_data into the input
-  registers (hold +6.6 ps at FF). Every other check that printed passed:
-  lock, size, design, bench, coverage, crossings, equivalence, rtl, grid,
-  lvs, electrical, parasitics, corners, exceptions, constrained, clocks,
-  sdc, power, macros, IR at home (0.98% / 1.00%) and routing. The session
-  ended before the rest of the run and the own checks. The record stays
-  release 1.2's, and the derivative is not signed off at 1.3.
-
-The ``--release`` run on the three-lane record was not made: the two whole
-sign-off runs, one at a time, took the session's time.
+  the power split, the row timing and the gating report. Setup +18.8 ps at
+  SS, hold +6.7 ps at FF, port skew 16.7 ps, IR 1.03% / 0.94% at home and
+  0.94% / 1.02% swapped, worst clock cell 1.24% of 1,502, core skew 47.8 /
+  45.1 ps, SLVT 16.33%, 90,260 placed cells, 149.2 mW. Its record is in
+  runs/signoff.csv. ``signoff run --release`` on the same build with the record
+  committed (48cab89) ended SIGNOFF PASS, 29 passed, the record's 20 figures
+  matched.
+- Four lanes, layout J5: in a clean clone of 6d10fd1, ``make synth layout
+  views LEVEL=path_stepper_lanes4`` and then the rest of ``make signoff``'s
+  recipe with ``SIGNOFF_ARGS=--record``. It ended SIGNOFF PASS (28 passed) with
+  every own check passing. Setup +13.4 ps at SS, hold +5.8 ps at FF, port skew
+  19.0 ps, IR 0.98% / 1.00% at home and 1.06% / 1.05% swapped, worst clock cell
+  1.25% of 1,183, core skew 45.0 / 43.8 ps, SLVT 15.34%, 115,798 placed cells,
+  186.9 mW, row timing lead 123.1 ps and lag 110.9 ps, scan shift through all
+  32 chains. Its record is in runs/signoff.csv.
+- The first layouts of this release, at b64e332, were H5 (three lanes,
+  SIGNOFF PASS at 153.8 mW, above release 1.2's 152.8 mW) and J4 (four
+  lanes, setup -3.5 ps at SS on 13 normals_data input paths). The port
+  setup allowance of 6d10fd1 answers J4's miss.
 
 runs/clock_gating.rst holds the before-and-after table of both levels and
-the layout runs that led to H5 and J4. CI (``.ci/run`` in a clean clone
-with an empty HOME) passed 36 of 36 steps in 46 minutes at 0ba2e99, beside the four-lane sign-off run.
+the layout runs that led to H6 and J5. CI (``.ci/run`` in a clean clone of
+48cab89, which holds the flow change, with an empty HOME) passed 36 of 36 steps
+in 55 minutes, beside the three-lane ``--release`` run; only the four-lane
+record and documents changed after it.
 
 Not checked
 -----------
@@ -98,23 +105,27 @@ Not checked
 - The clock-cell supply loss before routing: the static estimate needs the
   new netlist's instance powers, so sign-off's IR check on the routed
   layouts gave it.
+- The ``--release`` run at four lanes was not made: a whole four-lane run
+  takes about two hours and did not fit after the record run, so its
+  record (99e4096) has not been through the release bars.
 - Everything listed as not checked in release 1.2's notes.
 
 Known weaknesses
 ----------------
 
-- The three-lane power-virus power rose by 0.94 mW (0.6%) against release
-  1.2, where the plan expected a fall. The gated words and holders saved
-  3.2 mW and the merge saved nothing on the virus, while the clock tree's
-  buffers rose by 0.4 mW and the rest of the logic by 3.6 mW with 5,200
-  fewer cells, as its SLVT share rose from 12.77% to 19.14%. The cause in
-  the timing repair was not traced, and one layout was signed off.
-- The four-lane layout J4 fails setup by 3.5 ps at SS on normals_data
-  input paths that hold repair padded with up to six buffers, after the 6 ps
-  hold allowance before routing; it is not signed off.
-- The core_clk register mean rose to 293.3 ps at SS at three lanes (about
-  312 ps at four, at the tree stage), further above the plan's aim of about 250 ps, since the new
-  gates put one level in front of most registers.
+- The three-lane power-virus power is 149.2 mW on H6, 2.4% under release
+  1.2's 152.8 mW, but H5, built from the same RTL with the flow of
+  b64e332, read 153.8 mW: its timing repair chose larger drivers and more
+  SLVT cells (19.14% against 16.33%). The figure moves by about 3% with the
+  repair's choices, more than H6's margin, and the cause of H5's larger
+  drivers was not traced cell by cell.
+- The input registers clock late against the reference register at FF,
+  so their paths from normals_data keep several hold buffers, and the port
+  setup allowance is what keeps their setup at sign-off (J5: +13.4 ps).
+  Clocking them at the register mean is left open.
+- The core_clk register mean rose to 292.3 ps at SS at three lanes
+  (312.3 ps at four), further above the plan's aim of about 250 ps,
+  since the new gates put one level in front of most registers.
 - The locked bench compares prices with ``!=``, so a beat of unknown bits
   passes it: a word or skid gate stuck closed is caught only by the new
   unit benches.

@@ -54,12 +54,20 @@ register policy keeps every register under its RTL name.
        at FF alone (H5)
    * - H5, J4
      - three, four lanes
-     - b64e332, the released flow and RTL
+     - b64e332, the RTL of the release
+     - H5 signed off (SIGNOFF PASS) at 153.78 mW on the power-virus
+       workload, above release 1.2; J4 failed sign-off's setup at SS by
+       3.5 ps on 13 normals_data input paths (see below)
+   * - H6, J5
+     - three, four lanes
+     - a 10 ps setup allowance on the port paths before routing (6d10fd1),
+       the released flow
      - see below
 
-H5 and J4 are the layouts of the sign-off runs below. J1, the four-lane run
-of H2's flow with the old pin row, passed global routing with 379 edges in
-the reserve and was stopped there.
+H6 and J5 are the layouts of the sign-off runs below; H5 and J4 were
+signed off or judged the same way and their figures stay in the table for
+comparison. J1, the four-lane run of H2's flow with the old pin row, passed
+global routing with 379 edges in the reserve and was stopped there.
 
 Gating
 ------
@@ -122,40 +130,62 @@ Synthesis charges each gate's clock pin with a 70 ps lead, and each stage
 reports the gates' enable slack at SS (``Clock gate enables`` in the stage
 timing reports). At placement the clock is ideal, so the gates' lead is not
 yet seen. After the tree the merge's output gate, whose enable comes from
-prices_ready, is the tightest gate enable at four lanes and at three lanes
-after global routing; no enable came within 50 ps of failing.
+prices_ready, is the tightest gate enable at both levels. On H5 and J4 no
+enable came within 50 ps of failing; on H6 and J5 the port setup allowance
+takes 10 ps more from that input, and the merge gate read +26.2 ps
+(three lanes) and +60.3 ps (four lanes) after the tree with the allowance
+counted. The placement stage is the same in H5 and H6 and in J4 and J5,
+since the allowance acts from the tree on.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure (SS unless stated)
      - H5, three lanes
+     - H6, three lanes
      - J4, four lanes
-   * - Setup WNS after the tree / at global route
+     - J5, four lanes
+   * - Setup WNS after the tree / at global route (H6, J5: port paths
+       with the 10 ps allowance)
      - +11.3 / +9.0 ps
+     - +11.3 / +7.2 ps
      - +12.1 / +4.4 ps
+     - +11.4 / +8.5 ps
    * - Worst gate enable slack at placement (ideal clock)
      - +161.0 ps, a staging SRAM gate
+     - as H5
      - +153.6 ps, a staging SRAM gate
+     - as J4
    * - Merge output gate enable slack, placement / tree / global route
      - +210.9 / +63.8 / +57.2 ps
+     - +210.9 / +26.2 / +29.2 ps
      - +214.9 / +70.1 / +79.3 ps
+     - +214.9 / +60.3 / +66.2 ps
    * - Hold buffers, tree / global route
      - 3,358 / 2,068
+     - 3,310 / 2,054
      - 4,363 / 2,819
+     - 4,351 / 2,702
    * - Edges in the router's reserve, short of tracks
      - 238, none
+     - 169, none
      - 478, none
-   * - Core skew, SS / FF (wires from placement)
+     - 542, none
+   * - Core skew, SS / FF (wires from placement), tree stage
      - 50.7 / 48.6 ps
+     - 50.7 / 48.8 ps
      - 40.9 / 38.0 ps
-   * - core_clk register mean, SS / FF
+     - 41.0 / 37.7 ps
+   * - core_clk register mean, SS / FF, tree stage
      - 294.6 / 187.5 ps
+     - 294.5 / 187.4 ps
+     - 312.0 / 200.4 ps
      - 312.0 / 200.4 ps
 
 ``make core-skew-stage`` gave the same figures on the clock-tree stage and
-at global route at both levels, since the repair between them moved no
-clock cell and no register. At three lanes the latest sinks at SS are
+at global route at both levels (J5 at global route: 41.0 / 37.7 ps, H6:
+50.7 / 48.8 ps), since the repair between them moved no clock cell and no
+register. At three lanes the latest sinks at SS are
 lane 1 and 2 staging flags and SRAM output registers, which the release 1.2
 tree also clocked late, and the earliest are SRAM clock pins; no branch of
 the new gates stood out, so no gate was moved and no delay buffer added.
@@ -169,21 +199,23 @@ two stages, 188 and 436 edges in the reserve, and setup +6.1 and +10.8 ps at
 global route.
 
 After, at sign-off
------------------
+------------------
 
-The release 1.3 figures come from ``make signoff SIGNOFF_ARGS=--record`` in
-clean clones: three lanes at b64e332 (layout H5, final DEF a5c86d49...),
-four lanes at 390e0fa (layout J4, final DEF 68d87604..., which the project's
-own build of the same flow also gave). The four-lane run failed sign-off's
-setup check, and the session ended before its report, its swapped IR check
-and its own checks were written, so its figures come from the checks that
-had printed and from the run's files: placed cells and the SLVT share
-counted from the final DEF as the checks count them (this counting gives
-the three-lane run's 90,546 and 19.14% exactly), power from sign-off's
-instance power table plus the limits' 36.1 mW of SRAM estimates, as its
-release 1.2 figure is made up. "Not reached" marks the rest. Power on the random run comes from
-``make ordinary-power`` on the same layouts; release 1.2's figures are
-those of the runs above and of the release 1.2 records.
+The release 1.3 figures come from the sign-off runs of the released flow
+(6d10fd1) in clean clones. Three lanes, layout H6 (final DEF eeca326f...):
+``make signoff SIGNOFF_ARGS=--record``, which ended SIGNOFF PASS with every
+own check passing. Four lanes, layout J5 (final DEF c4f92668...): in a
+clean clone, ``make synth layout views LEVEL=path_stepper_lanes4``, then
+the rest of ``make signoff``'s recipe with ``SIGNOFF_ARGS=--record``
+(``signoff run``, ``make ir-swapped``, the own checks and the IR checks),
+which ended SIGNOFF PASS with every own check passing. The four-lane build ran
+while the three-lane sign-off
+did, and the four-lane sign-off began when the three-lane one ended. The
+project's own scratch builds of the same commit gave the same final DEFs
+by sha256. Power on the random run comes from ``make ordinary-power`` on
+the same layouts; release 1.2's figures are those of the runs above and of
+the release 1.2 records. H5 and J4 are the earlier layouts of this release
+(b64e332): H5 was signed off, and J4 failed setup.
 
 .. list-table::
    :header-rows: 1
@@ -191,113 +223,143 @@ those of the runs above and of the release 1.2 records.
    * - Figure
      - Three lanes 1.2 (F3)
      - Three lanes 1.3 (H5)
+     - Three lanes 1.3 (H6)
      - Four lanes 1.2 (G2)
-     - Four lanes 1.3 (J4)
+     - Four lanes 1.3 (J5)
    * - Placed cells (sign-off)
      - 96,131
      - 90,546
+     - 90,260
      - 120,373
-     - 115,755
+     - 115,798
    * - Power-virus power at TT
      - 152.84 mW
      - 153.78 mW
+     - 149.17 mW
      - 198.62 mW
-     - 187.1 mW (from the run's instance table)
+     - 186.93 mW
    * - of which clock network (sign-off's clock power)
      - 15.94 mW
      - 16.31 mW
+     - 16.22 mW
      - 21.75 mW
-     - not reached
+     - 18.63 mW
    * - Random-run power at TT (ordinary traffic)
      - 70.56 mW
      - 66.92 mW
+     - 66.39 mW
      - 92.92 mW
-     - 83.08 mW
+     - 82.97 mW
    * - of which clock network
      - 14.30 mW
      - 14.50 mW
+     - 14.44 mW
      - 19.89 mW
      - 16.56 mW
    * - SLVT share
      - 12.77%
      - 19.14%
+     - 16.33%
      - 19.54%
-     - 14.79% (counted from the DEF)
+     - 15.34%
    * - Core skew, SS / FF
      - 52.0 / 51.1 ps
      - 48.0 / 44.9 ps
+     - 47.8 / 45.1 ps
      - 29.7 / 31.8 ps
-     - 40.9 / 38.0 ps at the tree stage (placement wires)
+     - 45.0 / 43.8 ps
    * - core_clk register mean, SS / FF
      - 275.2 ps / not recorded
      - 293.3 / 186.4 ps
+     - 292.3 / 185.1 ps
      - 276.7 ps / not recorded
-     - 312.0 / 200.4 ps at the tree stage
+     - 312.3 / 199.0 ps
    * - Core clock cells, worst supply loss home / swapped
      - 626, 1.17% / 1.20%
      - 1,502, 1.20% / 1.23%
+     - 1,502, 1.18% / 1.24%
      - 959, 1.27% / 1.28%
-     - not reached
+     - 1,183, 1.21% / 1.25%
    * - Setup at SS, hold at FF
      - +18.4 ps, +7.5 ps
      - +18.9 ps, +5.7 ps
+     - +18.8 ps, +6.7 ps
      - +23.8 ps, +5.8 ps
-     - -3.5 ps (fails), +6.6 ps
+     - setup +13.4 ps at SS, hold +5.8 ps at FF
    * - Worst hold at FF alone before the ECO stage
      - -3.2 ps
      - +5.7 ps
+     - +6.7 ps
      - +5.9 ps
-     - +3.5 ps
+     - +3.0 ps
    * - ECO stage: ends under the 5 ps margin, cells added
      - 91, 1,409
+     - none, none
      - none, none
      - none, none
      - 1, 1
    * - IR drop home VDD / VSS, swapped VDD / VSS
      - 1.01 / 0.97%, 0.97 / 1.00%
      - 1.03 / 0.95%, 0.95 / 1.02%
+     - 1.03 / 0.94%, 0.94 / 1.02%
      - 1.02 / 1.10%, 1.15 / 1.09%
-     - 0.98 / 1.00%, swapped not reached
+     - 0.98 / 1.00%, 1.06 / 1.05%
+
+J4, the four-lane layout of b64e332, read -3.5 ps setup and +6.6 ps hold
+at sign-off, 115,755 placed cells and 187.1 mW (from its instance power
+table, as it was not signed off).
 
 Placed cells fell at both levels. The multiplexers of 3,238 registers at
 three lanes and 4,132 at four went, and the gates, their subtrees and the
-hold buffers came in: 5,426 hold buffers at three lanes against 5,284 plus
-the ECO's 1,409 before.
+hold buffers came in: 5,364 hold buffers at three lanes (H6) against 5,284
+plus the ECO's 1,409 before.
 
 Ordinary traffic costs less power at both levels, since the output words
 load once in 27 cycles and the holders once in 9, and their gates stay
-shut in between. The power-virus power did not fall at three lanes: it rose
-by 0.94 mW (0.6%). By instance, from sign-off's power tables, the gated
-buffer words saved 2.69 mW and the holders 0.50 mW, the merge's beats
-saved nothing (their gates open on every cycle of the virus), the clock
-tree's buffers rose by 0.39 mW (1,423 buffers against 620, one level more
-under the gates), and the rest of the logic rose by 3.63 mW with 5,200
-fewer cells. That logic holds larger drivers and more SLVT cells than
-before (19.14% SLVT against 12.77%), which the timing repair of this layout
-chose; the cause was not traced further in this release. One layout (H5)
-was signed off at three lanes, so the power target stands as missed there,
-with this cause, and no second attempt was made. At four lanes the
-power-virus power fell from 198.6 to 187.1 mW: there the buffer words saved
-3.6 mW, the clock tree's buffers 3.4 mW and the rest of the logic 2.3 mW,
-and the SLVT share fell from 19.54% to 14.79%.
+shut in between.
 
-The hold side now agrees between the flow and sign-off: the three-lane
-layout met the 5 ps margin at FF alone with no ECO, and sign-off read
-+5.7 ps, the figure that the flow read. The 6 ps allowance before routing
-took the worst normals_data path at FF alone after routing from +0.7 ps
-(H2) to +5.7 ps (H5), for about 240 more hold buffers at the tree. At four lanes one scan input
-inside the block was 1.5 ps under the margin and took one buffer.
+The power-virus power fell at both levels on the released layouts: at
+three lanes by 3.67 mW (2.4%) on H6, at four lanes by 11.69 mW (5.9%) on
+J5. By instance, from sign-off's power tables at three lanes, the gated
+buffer words saved 2.69 mW and the holders 0.50 mW (the same registers
+read the same on H5 and H6), the merge's beats saved nothing (their gates
+open on every cycle of the virus), the other registers 1.16 mW and the hold
+buffers 0.41 mW, while the clock tree's buffers rose by 0.30 mW (1,423
+buffers against 620, one level more under the gates) and the rest of the
+logic by 0.85 mW.
 
-The four-lane layout fails sign-off's setup at SS by 3.5 ps on 13 paths
-from normals_data into u_input.main_data. The worst path carries six hold
-buffers (about 200 ps at SS), four ahead of the input buffer and two before
-the register, and the input registers' clock arrives 24 ps ahead of the
-reference register's. The flow read this path at +4.9 ps on J2, so its
-setup view of these input paths was about 8 ps better than sign-off's; the
-6 ps hold allowance before routing adds padding on exactly these paths. The
-next attempt must either keep the allowance off the normals_data setup
-budget or clock the input registers at the register mean. It was not made
-in this release.
+H5, the first three-lane layout of the same RTL, read 153.78 mW, 0.94 mW
+above release 1.2: its logic and repair buffers drew 4.5 mW more than H6's
+and its registers 1.5 mW more (larger loads on their outputs), with 19.14%
+SLVT cells against 16.33%. The only change between the two is the 10 ps
+port setup allowance before routing, so the power-virus figure moves by
+about 3% with the timing repair's choices alone, more than H6's margin of
+2.4% under release 1.2. The cause of the larger drivers on H5 was not
+traced cell by cell.
+
+The hold side agrees between the flow and sign-off: the three-lane layout
+met the 5 ps margin at FF alone with no ECO, and sign-off read +6.7 ps, the
+figure that the flow read. At four lanes one scan input inside the block
+was 2.0 ps under the margin at FF alone and took one buffer; sign-off read
++5.8 ps at FF.
+
+The four-lane miss of J4 came from the hold repair. Sign-off counts the
+input budgets from the register nearest its own corner's mean and extracts
+the routed wires itself. In a probe that routed J4's tree stage globally
+again and timed it as the flow does, the global route's clock wires put the
+input
+registers 27 ps later at FF than sign-off did (242.0 against 215.1 ps
+for u_input.main_data[74], against reference registers at 182.2 and
+172.9 ps), so the hold repair there added four buffers to a path that
+sign-off then read at +74 ps hold. The flow read the layout's worst setup
+at +4.4 ps at global route and +3.8 ps after routing; sign-off read that
+path at -3.5 ps. The 10 ps setup allowance
+on the port paths at the tree and global route stages (6d10fd1) keeps the
+hold repair from taking that margin: J5's worst normals_data path reads
++13.4 ps at SS at sign-off, and no port path is among the failing ends.
+The input registers still clock late against the reference register at
+FF, so their paths keep several hold buffers; clocking them at the mean is
+left open.
 
 What was not run: the equivalence of the new netlist with release 1.2's RTL
 (``make equiv-release``) gave no answer within 1,800 s at three lanes, so

@@ -39,8 +39,8 @@ After the hot-spot work, at both polarities
 -------------------------------------------
 
 The after maps come from the three-lane block's release 1.3 sign-off run,
-``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit b64e332 on
-layout H5: ``ir_after_home_VDD.png`` and ``ir_after_home_VSS.png`` from the
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 6d10fd1 on
+layout H6: ``ir_after_home_VDD.png`` and ``ir_after_home_VSS.png`` from the
 whole sign-off run at the home polarity, and ``ir_after_swapped_VDD.png``
 and ``ir_after_swapped_VSS.png`` from its IR check at the swapped polarity.
 ``make ir-checks`` draws them, the same way as the before maps, into
@@ -54,13 +54,13 @@ build/ir_checks.
      - VSS rise, worst
      - Worst clock cell (VDD drop plus VSS rise)
    * - home
-     - 7.23 mV, 1.03%, at the factor table (168.2, 13.0)
-     - 6.68 mV, 0.95%, at lane 2's staging RAM (339.4, 124.9)
-     - 1.20% (8.4 mV), ``clkbuf_2_0__f__020555_``
+     - 7.2 mV, 1.03%, at the factor table (168.2, 13.0)
+     - 6.6 mV, 0.94%, at lane 2's staging RAM (339.4, 124.9)
+     - 1.18% (8.3 mV), ``clkbuf_1_0__f_core_clk``
    * - swapped
-     - 6.65 mV, 0.95%, at lane 0's staging RAM (10.5, 125.3)
-     - 7.15 mV, 1.02%, at the factor table (168.2, 12.6)
-     - 1.23% (8.6 mV), ``clkbuf_1_0__f_core_clk``
+     - 6.6 mV, 0.94%, at lane 0's staging RAM (10.5, 125.3)
+     - 7.1 mV, 1.02%, at the factor table (168.2, 12.6)
+     - 1.24% (8.7 mV), ``clkbuf_1_0__f_core_clk``
 
 No 1 um bin is over the 2.4% limit on either rail at either polarity, and
 all 1,502 core clock tree cells, the new gates' subtrees included, are
@@ -72,12 +72,12 @@ it follows the prices pins.
 Four-lane derivative
 --------------------
 
-The derivative's maps come from its release 1.2 sign-off run,
-``make signoff LEVEL=path_stepper_lanes4 SIGNOFF_ARGS=--record`` in a clean
-clone of commit e5530b2 on layout G2, drawn by ``make ir-checks
-LEVEL=path_stepper_lanes4`` in the same way: ``ir_lanes4_home_VDD.png`` and
-``ir_lanes4_home_VSS.png`` from the whole sign-off run at the home
-polarity, and ``ir_lanes4_swapped_VDD.png`` and
+The derivative's maps come from its release 1.3 sign-off run on layout
+J5, in a clean clone of commit 6d10fd1 (``signoff run`` with ``--record``
+and ``make ir-swapped``, after ``make synth layout views``), drawn by
+``make ir-checks LEVEL=path_stepper_lanes4`` in the same way:
+``ir_lanes4_home_VDD.png`` and ``ir_lanes4_home_VSS.png`` from the whole
+sign-off run at the home polarity, and ``ir_lanes4_swapped_VDD.png`` and
 ``ir_lanes4_swapped_VSS.png`` from its IR check at the swapped polarity.
 
 .. list-table::
@@ -88,17 +88,15 @@ polarity, and ``ir_lanes4_swapped_VDD.png`` and
      - VSS rise, worst
      - Worst clock cell (VDD drop plus VSS rise)
    * - home
-     - 7.1 mV, 1.02%, at lane 3's staging RAM (389.4, 136.1)
-     - 7.7 mV, 1.10%, at the factor table (227.7, 12.6)
-     - 1.27% (8.9 mV), ``clkbuf_leaf_19__026082_`` at (102.9, 55.9)
+     - 6.87 mV, 0.98%, at lane 3's staging RAM (389.4, 136.1)
+     - 7.01 mV, 1.00%, at lane 0's staging RAM (10.5, 135.7)
+     - 1.21% (8.4 mV), ``clkbuf_2_3__f__026184_``
    * - swapped
-     - 8.0 mV, 1.15%, at the factor table (227.7, 13.0)
-     - 7.6 mV, 1.09%, at lane 3's staging RAM (389.4, 135.7)
-     - 1.28% (9.0 mV), ``clkbuf_leaf_23__026131_``
+     - 7.41 mV, 1.06%, at the factor table (236.0, 13.0)
+     - 7.35 mV, 1.05%, at lane 3's staging RAM (389.4, 135.7)
+     - 1.25% (8.7 mV), ``clkbuf_leaf_3__026082_``
 
 No 1 um bin is over the 2.4% limit on either rail at either polarity, and
-all 959 core clock tree cells are within the 1.6% limit at both. Release
-1.1's layout Q5 read 1.00% / 1.09% at home, 1.14% / 1.07% swapped and
-1.21% / 1.22% at the worst of its 994 clock cells; on G2 the two worst
-clock cells at either polarity stand just below and just above the bus band
-(y = 56.7 to 92.9 um) at the stage-1 column, which now stands at x = 100 um.
+all 1,183 core clock tree cells are within the 1.6% limit at both.
+Release 1.2's layout G2 read 1.02% / 1.10% at home, 1.15% / 1.09% swapped
+and 1.27% / 1.28% at the worst of its 959 clock cells.
