@@ -45,7 +45,11 @@ Changes
   global-route stages with wires estimated from placement.
 - ``make gate-mutants`` breaks each new enable in a copy of the RTL and
   runs the locked bench and two new unit benches (tb/unit/out_buffer,
-  tb/unit/output) on it, in CI at both levels.
+  tb/unit/output) on it, in CI at both levels. It also runs survivor 9 of
+  sign-off's mutant check at four lanes (a lane's last-point flag stuck at
+  1), which the locked bench can't see, against the front-end unit bench
+  (tb/unit/front), now run at the level's lane count and with each lane fed
+  last in turn; that bench kills it at both levels (runs/mutants.rst).
 - ``make ordinary-power`` measures power on the bench's random run with
   sign-off's power check, for comparison with the power-virus figure.
 - ``make equiv-release`` compares the netlist with release 1.2's RTL with

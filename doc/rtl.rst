@@ -189,3 +189,6 @@ groups that stay on the free clock and why, and ``make clock-gating`` checks
 the netlist against it. ``make gate-mutants`` breaks each of these enables in
 a copy of the RTL and runs the bench and the unit benches of the output
 buffer (``tb/unit/out_buffer``) and the merge (``tb/unit/output``) on it.
+It also runs one survivor of sign-off's mutant check, a lane's last-point
+flag stuck at 1, against the front-end unit bench (``tb/unit/front``),
+which feeds each lane last in turn (runs/mutants.rst).

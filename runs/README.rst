@@ -287,7 +287,7 @@ Records
 
 - `Lane count <lane_count.rst>`_: trial synthesis at four and three lanes.
 - `Layout bring-up <layout_bring_up.rst>`_: runs g3 to r9.
-- `Mutant survivors <mutants.rst>`_: the tests that caught two, and why four remain.
+- `Mutant survivors <mutants.rst>`_: the tests that caught two, why four remain, and the four-lane survivor that a unit bench kills.
 - `Sign-off run full1 <signoff_full1.rst>`_: the first whole sign-off.
 - `IR drop hot-spot work <ir_hotspot.rst>`_: the grid's rebuild, and `IR maps <ir_maps.rst>`_.
 - `Core clock skew <clock_skew.rst>`_: runs L1 to L3.

@@ -50,3 +50,35 @@ failure. No port-visible behaviour can expose them, for these reasons:
    there. Nothing samples dr_rdata before the first step's bucket read, by
    which time both versions hold the same row, and a register-port read after
    the run makes its own read three edges before it samples.
+
+Four-lane survivor 9
+--------------------
+
+The release 1.3 sign-off runs of the four-lane derivative (record run on
+layout J5 at 6d10fd1, release run at 9439ba7) drew one more survivor, which
+the three-lane runs did not draw:
+
+9: rtl/ps_lane_front.sv:90, the run's last-point flag stuck at 1 in lane 2's copy of the control word
+   last_ctrl is then 1 after the first point, so the lane's staging buffer
+   counts its reads as done after the first point's second word and the lane
+   never asks for a front stall again. The front end stalls for all lanes
+   when any lane asks (ps_front_seq ORs the requests), and the input stage
+   hands the beats to the lanes in lane order, waiting at a lane whose holder
+   is full. A lane therefore never holds fewer written words than a lane
+   with a higher number, and the last lane runs dry with lane 2 or before
+   it, so its request covers lane 2's at the ports. This was found by
+   reasoning and by the bench runs; it is not a proof.
+
+   The front-end unit bench (tb/unit/front) now runs at the level's lane
+   count and ends with one run for each lane in which that lane is fed last:
+   it gets a beat only once every other lane has taken four beats more, with
+   random gaps of up to two cycles a lane between beats, so that it alone
+   asks for the stall (in 487 to 530 cycles of each run at three lanes,
+   1,501 to 1,551 at four, seed 1). The bench fails if a lane never ran dry
+   alone. ``make gate-mutants`` runs the mutant as ``last-inner-lane`` (the
+   flag stuck at 1 in lane 1, an inner lane at both levels): it passes the
+   ten locked bench runs and fails the unit bench (1,008 wrong asset values
+   at three lanes, 1,012 at four). The same patch on lane 2 at four lanes,
+   as sign-off drew it, failed the unit bench in a separate run too.
+   Sign-off's own mutant check does not run the unit benches, so it still
+   lists this survivor.

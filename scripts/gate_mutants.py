@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Clock gate mutants
+# Clock gate mutants, and the survivors of sign-off's mutant check that a unit bench kills
 
 import argparse
 import json
@@ -15,6 +15,7 @@ from concurrent.futures import ThreadPoolExecutor
 OUT_BUFFER = "rtl/ps_out_buffer.sv"
 STAGING = "rtl/ps_staging.sv"
 OUTPUT = "rtl/ps_output.sv"
+LANE_FRONT = "rtl/ps_lane_front.sv"
 
 WORD_ENABLE = "assign word_enable = write && write_pointer == 2'(entry) && write_asset == 3'(asset);"
 TAG_ENABLE = "assign tag_enable = ob_pop | ~run | ~rst_n;"
@@ -41,6 +42,11 @@ MUTANTS = [
     ("out-beat-closed", OUTPUT, OUT_ENABLE, ".enable      (1'b0),"),
     ("skid-beat-open", OUTPUT, SKID_LOAD, "assign skid_load = 1'b1;"),
     ("skid-beat-closed", OUTPUT, SKID_LOAD, "assign skid_load = 1'b0;"),
+    # Sign-off's mutant check at four lanes: the run's last-point flag stuck at 1 in one lane other than the
+    # last, so that the lane stops asking for a stall after its first point. The block hands out the beats
+    # in lane order, so the last lane runs dry with it or before it and the locked bench can't see it; the
+    # front-end unit bench feeds each lane last in turn.
+    ("last-inner-lane", LANE_FRONT, "last_ctrl <= ctrl.last;", "last_ctrl <= LANE == 1 ? 1'b1 : ctrl.last;"),
 ]
 
 # Survivors that no test can kill, each with the reason
@@ -54,6 +60,7 @@ SURVIVORS = {
 UNIT_BENCHES = [
     ("out_buffer", "tb/unit/out_buffer/out_buffer.f", "tb_out_buffer"),
     ("output", "tb/unit/output/output.f", "tb_output"),
+    ("front", "tb/unit/front/front.f", "tb_front"),
 ]
 
 BENCH_PASS = "BENCH PASS"

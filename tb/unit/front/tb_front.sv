@@ -1,6 +1,11 @@
 // Front-end unit testbench
+// The lane count is the level's (PATH_STEPPER_LANES), as in the block.
+`ifndef PATH_STEPPER_LANES
+`define PATH_STEPPER_LANES 3
+`endif
+
 module tb_front #(
-  parameter int LANES = 3
+  parameter int LANES = `PATH_STEPPER_LANES
 );
 
   import ps_front_pkg::*;
@@ -282,19 +287,93 @@ module tb_front #(
   int beats_total = 0;
   int gap = 0;
 
-  function automatic void offer(int index);
-    int lane;
-    lane = index % LANES;
+  // Offer a lane's beat, counted within that lane
+  function automatic void offer_lane(int lane, int lane_beat);
     in_valid <= '0;
     in_valid[lane] <= 1'b1;
     for (int a = 0; a < 8; a++) begin
-      in_data[16*a +: 16] <= normal[lane][index / (64 * LANES)][(index / LANES) % 64][a];
+      in_data[16*a +: 16] <= normal[lane][lane_beat / 64][lane_beat % 64][a];
     end
   endfunction
 
+  function automatic void offer(int index);
+    offer_lane(index % LANES, index / LANES);
+  endfunction
+
+  // Late-lane order: one lane gets a beat only once every other lane that still has beats has taken
+  // late_lead more than it, so that it runs dry first and alone, and its own stall request is the only one.
+  // In the block the lanes take their beats in lane order, so the last lane always runs dry first.
+  int late_lane = -1;
+  int late_lead = 4;
+  int lane_taken [LANES];
+  int next_lane = 0;
+  int late_alone = 0;
+
+  function automatic int pick_lane(int just_taken);
+    int lane;
+    bit others_ahead;
+    if (!run) begin
+      return -1;
+    end
+    others_ahead = 1'b1;
+    for (int l = 0; l < LANES; l++) begin
+      if (l != late_lane && lane_taken[l] < beats_total / LANES && lane_taken[l] < lane_taken[late_lane] + late_lead) begin
+        others_ahead = 1'b0;
+      end
+    end
+    if (others_ahead && lane_taken[late_lane] < beats_total / LANES && in_ready[late_lane]
+        && late_lane != just_taken) begin
+      return late_lane;
+    end
+    // A lane whose holder is free now, and did not fill it on this edge, takes an offer on the next edge.
+    for (int i = 0; i < LANES; i++) begin
+      lane = (next_lane + i) % LANES;
+      if (lane != late_lane && lane != just_taken && lane_taken[lane] < beats_total / LANES && in_ready[lane]) begin
+        next_lane = (lane + 1) % LANES;
+        return lane;
+      end
+    end
+    return -1;
+  endfunction
+
+  always @(posedge clk) begin
+    int lane;
+    int taken;
+    if (late_lane >= 0) begin
+      taken = -1;
+      for (int l = 0; l < LANES; l++) begin
+        if (in_valid[l] && in_ready[l]) begin
+          lane_taken[l] = lane_taken[l] + 1;
+          taken = l;
+        end
+      end
+      if (taken >= 0) begin
+        beat <= beat + 1;
+      end
+      if (lane_need_stall == LANES'(1 << late_lane)) begin
+        late_alone++;
+      end
+      lane = -1;
+      if (gap > 0) begin
+        gap <= gap - 1;
+      end else begin
+        lane = pick_lane(taken);
+      end
+      if (lane >= 0) begin
+        offer_lane(lane, lane_taken[lane]);
+        gap <= input_gap > 0 ? $urandom_range(input_gap) : 0;
+      end else begin
+        in_valid <= '0;
+      end
+    end
+  end
+
+  // Lane order, as the block's input stage hands out the beats
   always @(posedge clk) begin
     int next_gap;
-    if (|(in_valid & in_ready)) begin
+    if (late_lane >= 0) begin
+      // fed above
+    end else if (|(in_valid & in_ready)) begin
       beat <= beat + 1;
       next_gap = input_gap > 0 ? $urandom_range(input_gap) : 0;
       gap <= next_gap;
@@ -454,6 +533,11 @@ module tb_front #(
     corr_wait = 0;
     groups_run = groups;
     back_wait = 0;
+    late_alone = 0;
+    next_lane = 0;
+    for (int l = 0; l < LANES; l++) begin
+      lane_taken[l] = 0;
+    end
     weight_reads = 0;
     checked_words = 0;
     group_count = 16'(groups);
@@ -478,6 +562,13 @@ module tb_front #(
     end
     $display("%s: %0d groups, %0d bank reads checked, %0d cycles, back end waited %0d cycles",
              name, groups, checked_words, cycle - start, back_wait);
+    if (late_lane >= 0) begin
+      $display("%s: lane %0d alone asked for a stall in %0d cycles", name, late_lane, late_alone);
+      if (late_alone == 0) begin
+        errors++;
+        $display("FAIL %s: lane %0d never ran dry alone", name, late_lane);
+      end
+    end
     for (int g = 1; g < groups; g++) begin
       $display("%s: group %0d finished %0d cycles after group %0d", name, g, full_rise[g] - full_rise[g-1], g - 1);
     end
@@ -520,6 +611,20 @@ module tb_front #(
     wait_for_both = 1'b1;
     run_front("chain table, full-scale normals", 4);
 
+    // Each lane in turn fed last, so that its stall request alone holds the front end
+    random_table();
+    random_normals(MAX_GROUPS, 1'b0);
+    input_gap = 2 * LANES;
+    inject_percent = 0;
+    back_stall_percent = 0;
+    read_spacing = 1;
+    wait_for_both = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      late_lane = lane;
+      run_front($sformatf("lane %0d fed last", lane), 2);
+    end
+    late_lane = -1;
+
     for (int p = 0; p < 8; p++) begin
       $display("stalls starting in phase %0d: %0d", p, stall_phase_count[p]);
       if (stall_phase_count[p] == 0) begin
@@ -539,9 +644,9 @@ module tb_front #(
     end
 
     if (errors == 0) begin
-      $display("PASS");
+      $display("UNIT PASS");
     end else begin
-      $display("FAIL: %0d errors", errors);
+      $display("UNIT FAIL %0d errors", errors);
     end
     $finish;
   end
