@@ -87,7 +87,9 @@ Sign-off
   19.0 ps, IR 0.98% / 1.00% at home and 1.06% / 1.05% swapped, worst clock cell
   1.25% of 1,183, core skew 45.0 / 43.8 ps, SLVT 15.34%, 115,798 placed cells,
   186.9 mW, row timing lead 123.1 ps and lag 110.9 ps, scan shift through all
-  32 chains. Its record is in runs/signoff.csv.
+  32 chains. Its record is in runs/signoff.csv. ``signoff run --release -j 8``
+  on the same build with the record committed (9439ba7) ended SIGNOFF PASS, 29
+  passed, the record's 20 figures matched, in 98 minutes.
 - The first layouts of this release, at b64e332, were H5 (three lanes,
   SIGNOFF PASS at 153.8 mW, above release 1.2's 152.8 mW) and J4 (four
   lanes, setup -3.5 ps at SS on 13 normals_data input paths). The port
@@ -109,9 +111,6 @@ Not checked
 - The clock-cell supply loss before routing: the static estimate needs the
   new netlist's instance powers, so sign-off's IR check on the routed
   layouts gave it.
-- The ``--release`` run at four lanes was not made: a whole four-lane run
-  takes about two hours and did not fit after the record run, so its
-  record (99e4096) has not been through the release bars.
 - Everything listed as not checked in release 1.2's notes.
 
 Known weaknesses

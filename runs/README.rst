@@ -299,4 +299,5 @@ Records
 - `Four-lane derivative layout <layout_lanes4.rst>`_: runs Q1 to Q5, the core skew fix, and the lanes' logic by slice.
 - `Fabric pins on the north edge <fabric_pins.rst>`_: runs F1 to F3 and G1 to G3 against S4 and Q5, at placement, global route and in the row timing.
 - `Release 1.2 runs <signoff_1.2.rst>`_: both levels' sign-off runs for release 1.2, the failed first three-lane run, and the release runs.
+- `Release 1.3 runs <signoff_1.3.rst>`_: both levels' sign-off and release runs for release 1.3, on layouts H6 and J5.
 - `Clock gating <clock_gating.rst>`_: runs H1 to H6 and J1 to J5 against F3 and G2, the gating report, power before and after, the sign-off of both levels (H6, J5) and the four-lane setup miss of J4 with its cause.

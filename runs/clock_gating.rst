@@ -217,6 +217,12 @@ the same layouts; release 1.2's figures are those of the runs above and of
 the release 1.2 records. H5 and J4 are the earlier layouts of this release
 (b64e332): H5 was signed off, and J4 failed setup.
 
+Each record then went through the release bars on the build that wrote it,
+with the record committed: ``signoff run signoff/path_stepper.toml --release
+-j 8`` at 48cab89 (H6) and ``signoff run signoff/path_stepper_lanes4.toml
+--release -j 8`` at 9439ba7 (J5) each ended SIGNOFF PASS with 29 checks
+passed and the record's 20 figures matched, in 77 and 98 minutes.
+
 .. list-table::
    :header-rows: 1
 
