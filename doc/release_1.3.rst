@@ -98,8 +98,10 @@ Sign-off
 runs/clock_gating.rst holds the before-and-after table of both levels and
 the layout runs that led to H6 and J5. CI (``.ci/run`` in a clean clone of
 48cab89, which holds the flow change, with an empty HOME) passed 36 of 36 steps
-in 55 minutes, beside the three-lane ``--release`` run; only the four-lane
-record and documents changed after it.
+in 55 minutes, beside the three-lane ``--release`` run. In a clean clone of
+d16c254, which adds the front-end unit bench to the gate mutants, it passed 36
+of 36 steps in 37 minutes, with the survivor's mutant killed by that bench at
+both levels.
 
 Not checked
 -----------
