@@ -126,7 +126,7 @@ module ps_reg_port (
       reg_ack_q   <= 1'b0;
     end else begin
       port_state  <= port_state_next;
-      req_to_core <= (port_state_next == PORT_SENT) || (port_state_next == PORT_ACK);
+      req_to_core <= port_state_next == PORT_SENT;
       reg_ack_q   <= (port_state_next == PORT_ACK) || (port_state_next == PORT_DROP);
     end
   end

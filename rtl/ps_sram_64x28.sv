@@ -27,7 +27,8 @@ module ps_sram_64x28 (
     .gclk        (macro_clk)
   );
 
-  // The enable pin repeats the gate condition so that scan shift, which opens the gate, never writes the array.
+  // The enable pin repeats the gate condition. In scan shift the gate is open and ce and hold come from flops that shift
+  // with the chains, so shift can write the array, whose contents are not kept across a scan test.
   fakeram7_64x28 u_macro (
     .rd_out  (macro_rdata),
     .addr_in (addr),
