@@ -177,7 +177,8 @@ req is high, and does not raise req again until ack is low. All registers
 live in the core domain; a transfer takes a few reg_clk cycles plus a few
 core_clk cycles.
 
-Register map (word addresses; unmapped addresses read 0 and ignore writes):
+Register map (word addresses; unmapped addresses read 0 and ignore writes,
+and bits outside a field read 0 and ignore writes):
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +209,7 @@ Register map (word addresses; unmapped addresses read 0 and ignore writes):
      - GROUPS
      - RW
      - 0
-     - [15:0] group count of the next run
+     - [15:0] group count of the next run. A run leaves it unchanged.
    * - 0x010 to 0x017
      - X0[a]
      - RW
@@ -237,6 +238,8 @@ and a drift row are wider than a register write: halves and words below the
 last are kept in a write buffer, and writing the last one (factor half 1,
 drift word 7) writes the whole row, with the buffer's current content in the
 other parts. Write the parts of a row in any order, the last part last.
+Factor words and drift rows have a write buffer each, and no reset clears
+either.
 
 Table reads return the addressed part of the row as the SRAM holds it.
 
@@ -248,12 +251,14 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - Any register write while busy, except to STATUS
+   * - Any write while busy, except to STATUS, unmapped addresses included
      - Dropped, acknowledged, STATUS[11] set. A write of start is one of them.
    * - Any table read while busy
      - Dropped, acknowledged with rdata 0, STATUS[11] set.
    * - Reads of ID, STATUS, GROUPS, X0 while busy
      - Performed.
+   * - Reads of CONTROL or of an unmapped address while busy
+     - Performed (rdata 0).
    * - Write to STATUS while busy
      - Performed: clears the sticky bits written with 1.
    * - Start with GROUPS = 0 while idle
@@ -279,6 +284,13 @@ Transfers cut by a reset
      - reg_ack is never raised for it inside the reset. After the reset it is
        acknowledged with rdata 0. Whether its write took effect is free. It is
        never performed again.
+   * - core_rst_n falls after reg_ack rose, with reg_req still high
+     - reg_ack stays high until reg_req falls. The transfer is never
+       performed again.
+   * - reg_req rises while the core is in reset
+     - reg_ack rises after the reset. A transfer raised in the first three
+       reg_clk cycles of the reset may be handled as in the second row. A
+       later one is performed.
    * - reg_rst_n falls during a transfer
      - reg_ack is low from the first edge of the window. The host must drop
        reg_req when reg_rst_n falls and keep it low until the window ends.

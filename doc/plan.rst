@@ -96,8 +96,9 @@ project ships is the midpoint-first order: point 0 is ``t = 64``
 (``l = r = 0``, ``b = 0``, ``c = 8``), then level by level, left to right,
 ``t = (2i+1) 64 / 2^n`` with brackets ``t -/+ 64 / 2^n``, ``b = 1/2`` and
 ``c = sqrt(h/4)`` for bracket span ``h``. Each step has unit variance. Any
-table is accepted whose brackets are 0 or times of earlier points of the
-same table; with other brackets the result is unspecified.
+table is accepted whose times are 1 to 64, each once, and whose brackets are
+0 or times of earlier points of the same table. With other tables the result
+is unspecified.
 
 The eight assets are interleaved, one a cycle, so a point takes 8 cycles and
 a group 512. The loop from operand select to bypass is 8 cycles. An operand
@@ -232,7 +233,7 @@ as if its clock were stopped.
      - shared
      - 8 drifts and a bucket
 
-Staging. A lane's 128 words are a circular buffer of 64 beats (two paths).
+Staging. A lane's 128 words are a circular buffer of 64 beats (one path).
 A beat is two writes (normals 0 to 3 in the even word, 4 to 7 in the odd).
 The bridge reads one word every 4 cycles. Reads take priority. Each lane has
 a one-beat holder in front of its RAM, and writes only overwrite words that
@@ -344,7 +345,8 @@ is in reset from the second rising edge of its clock after the pin falls
 (the window's first edge) to the second rising edge after the pin rises (the
 window's last edge). Flops that have a reset take their reset value on every
 edge after the first edge of the window up to and including the last.
-SRAM contents survive every reset.
+A handshake on the window's first edge still completes. None completes after
+it. SRAM contents survive every reset.
 
 .. list-table::
    :header-rows: 1
@@ -362,8 +364,9 @@ SRAM contents survive every reset.
    * - fabric_rst_n
      - 8 fabric_clk cycles
      - Clears the control bits of both bus stages. bus_out_ctrl is zero in
-       the window and until the first beat taken after it arrives. bus_in is
-       ignored in the window. Data bits have no reset.
+       the window and until the first beat taken after it arrives.
+       bus_in_ctrl is ignored in the window. Data bits have no reset and keep
+       following bus_in_data two cycles later.
 
 Register transfers that either reset cuts have the outcomes listed in the
 interface description.
