@@ -67,7 +67,7 @@ include scripts/scan_shift.mk scripts/clock_checks.mk scripts/ir_checks.mk scrip
 include scripts/gate_mutants.mk
 OWN_CHECKS := floorplan-check reset-sim scan-shift slvt-share core-skew row-timing clock-gating
 # Each own check must reject a bad input
-CHECK_FAILS := designs-check-fails floorplan-check-fails layout-check-fails reset-sim-fails scan-shift-fails slvt-share-fails core-skew-fails \
+CHECK_FAILS := designs-check-fails floorplan-check-fails layout-check-fails reset-sim-fails reg-port-sim-fails scan-shift-fails slvt-share-fails core-skew-fails \
   clock-buffer-drop-fails views-check-fails row-timing-fails clock-gating-fails
 # The checks on sign-off's static IR results, at each bump polarity
 IR_CHECKS := ir-checks power-split
@@ -79,7 +79,7 @@ SIGNOFF_ARGS ?=
 content_stamp = mkdir -p $(dir $(1)) && { echo '$(3)'; sha256sum $(2); } > $(1).new \
   && { cmp -s $(1).new $(1) || mv $(1).new $(1); } && rm -f $(1).new
 
-.PHONY: all model cases rom designs designs-check designs-check-fails bumps sim reset-sim reset-sim-fails synth equiv early bench test test-level signoff ir-swapped ir-checks versions FORCE
+.PHONY: all model cases rom designs designs-check designs-check-fails bumps sim reg-port-sim reg-port-sim-fails reset-sim reset-sim-fails synth equiv early bench test test-level signoff ir-swapped ir-checks versions FORCE
 
 all: synth
 
@@ -141,8 +141,39 @@ sim: $(SIM_DIR)/files.f
 	    failed=$$((failed + 1)); echo "  FAILED, see $(SIM_DIR)/$$name.log"; \
 	  fi; \
 	done < $(SIM_DIR)/runs.txt; \
+	if $(MAKE) --no-print-directory reg-port-sim; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "Simulation: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Register port unit bench, with a core reset swept across writes and starts
+REG_PORT_LIST := tb/unit/reg_port/reg_port.f
+REG_PORT_DIR := $(SIM_DIR)/reg_port
+reg-port-sim:
+	mkdir -p $(REG_PORT_DIR)
+	@echo "Running the register port bench on $(REG_PORT_LIST)"
+	if $(call sim_command,$(REG_PORT_LIST),tb_reg_port,1,) > $(REG_PORT_DIR)/run.log 2>&1 \
+	   && [ "$$(tail -n 1 $(REG_PORT_DIR)/run.log)" = "UNIT PASS" ]; then \
+	  echo "  passed"; \
+	else \
+	  tail -n 12 $(REG_PORT_DIR)/run.log; echo "  FAILED, see $(REG_PORT_DIR)/run.log"; exit 1; \
+	fi
+
+# The bench must fail on a port that still requests the core after the core has answered
+REG_PORT_BAD := $(REG_PORT_DIR)/bad
+reg-port-sim-fails:
+	mkdir -p $(REG_PORT_BAD)
+	sed 's/req_to_core <= port_state_next == PORT_SENT;/req_to_core <= (port_state_next == PORT_SENT) || (port_state_next == PORT_ACK);/' \
+	  rtl/ps_reg_port.sv > $(REG_PORT_BAD)/ps_reg_port.sv
+	if cmp -s rtl/ps_reg_port.sv $(REG_PORT_BAD)/ps_reg_port.sv; then echo "The bad port could not be made from rtl/ps_reg_port.sv"; exit 1; fi
+	sed 's|^rtl/ps_reg_port.sv$$|$(REG_PORT_BAD)/ps_reg_port.sv|' $(REG_PORT_LIST) > $(REG_PORT_BAD)/reg_port.f
+	grep -qx '$(REG_PORT_BAD)/ps_reg_port.sv' $(REG_PORT_BAD)/reg_port.f
+	$(call sim_command,$(REG_PORT_BAD)/reg_port.f,tb_reg_port,1,) > $(REG_PORT_BAD)/run.log 2>&1 || true
+	grep -E "cases, [0-9]+ failed|cases run" $(REG_PORT_BAD)/run.log || true
+	if [ "$$(tail -n 1 $(REG_PORT_BAD)/run.log)" = "UNIT FAIL" ]; then \
+	  echo "The register port bench failed on the bad port, as it must"; \
+	else \
+	  echo "The register port bench did not fail on the bad port, see $(REG_PORT_BAD)/run.log"; exit 1; \
+	fi
 
 # Four-state reset simulation
 reset-sim:
@@ -230,8 +261,8 @@ signoff:
 
 # Continuous integration
 # Both levels run side by side, each in its own build folder, with pinned thread counts that together fit the machine.
-TEST_STEPS_path_stepper := designs-check bench synth layout early equiv views views-check $(OWN_CHECKS) $(CHECK_FAILS) gate-mutants
-TEST_STEPS_path_stepper_lanes4 := bench synth layout early equiv floorplan-check reset-sim clock-gating gate-mutants
+TEST_STEPS_path_stepper := designs-check bench reg-port-sim synth layout early equiv views views-check $(OWN_CHECKS) $(CHECK_FAILS) gate-mutants
+TEST_STEPS_path_stepper_lanes4 := bench reg-port-sim synth layout early equiv floorplan-check reset-sim clock-gating gate-mutants
 TEST_THREADS_path_stepper := PNR_THREADS=6 SIGNOFF_JOBS=8
 TEST_THREADS_path_stepper_lanes4 := PNR_THREADS=8 SIGNOFF_JOBS=4
 

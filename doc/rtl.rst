@@ -153,6 +153,14 @@ the tables to the sequencers while ``run`` is high and to ``ps_regs``
 otherwise. ``ps_input`` takes beats only while ``run`` is high and fewer than
 ``64 LANES group_count`` have been taken.
 
+``ps_reg_port`` raises its request to the core domain only while a transfer
+is sent and unanswered. The core reset clears every core-side record of a
+transfer, so a request still standing after the core answered, or raised
+again after a reset, would have the core perform it a second time. The unit
+bench ``tb/unit/reg_port`` (``make reg-port-sim``) sweeps a core reset of the
+minimum length across writes and starts, with reg_req dropped at reg_ack and
+held for 16 reg_clk cycles after it.
+
 Clock gates
 -----------
 
