@@ -78,25 +78,25 @@ pin the data must be there (the worst bit of each).
      - bus_in setup
      - bus_in hold
    * - three lanes, SS
-     - 392.5
-     - 236.5
-     - 95.5
-     - 62.1
+     - 424.9
+     - 262.2
+     - 78.9
+     - 92.8
    * - three lanes, FF
-     - 217.8
-     - 146.1
-     - 23.2
-     - 56.5
+     - 238.7
+     - 164.2
+     - 9.1
+     - 77.1
    * - four lanes, SS
-     - 439.5
-     - 318.7
-     - 78.8
-     - 95.9
+     - 439.8
+     - 311.3
+     - 96.7
+     - 101.1
    * - four lanes, FF
-     - 260.7
-     - 194.9
-     - 5.1
-     - 78.6
+     - 255.0
+     - 197.9
+     - 21.7
+     - 80.6
 
 The pair, and how far apart your fabric tree may deliver the clock to the
 two pins of each abutted pair (ps). Lead is the east copy's pin ahead of
@@ -112,19 +112,19 @@ its own variation, must stay within this window.
      - Lead allowed
      - Lag allowed
    * - three lanes
-     - 174.7
-     - 195.3 / 100.0
-     - 174.7
-     - 100.0
+     - 167.0
+     - 191.2 / 98.4
+     - 167.0
+     - 98.4
    * - four lanes
-     - 123.1
-     - 214.0 / 110.9
-     - 123.1
-     - 110.9
+     - 114.7
+     - 219.7 / 119.2
+     - 114.7
+     - 119.2
 
-The figures come from the release 1.3 sign-off runs in clean clones of
-6d10fd1: ``make signoff`` at three lanes (layout H6) and the same recipe at
-four lanes (layout J5).
+The figures come from the release 1.4 sign-off runs in clean clones of
+483dac1: ``make signoff`` at three lanes (layout H7) and the same recipe at
+four lanes (layout J6).
 
 Bump grid
 ---------
@@ -181,10 +181,9 @@ clock buffer, counted as VDD drop plus VSS rise, within 1.6% (2% at 1.25
 times). Sign-off's static IR check runs at the home polarity as part of the
 whole sign-off run and again on its own at the swapped polarity. The
 project's clock-buffer supply check then runs on the IR results of both.
-In the release 1.3 run (layout H6) the worst rail was 1.03% (VDD, home
-polarity) and the worst clock cell 1.24% (swapped polarity); runs/ir_maps.rst
-gives both rails
-at both polarities. The package and bump drop above M9 is yours to add.
+In the release 1.4 run (layout H7) the worst rail was 1.01% (VDD, home
+polarity) and the worst clock cell 1.18% (swapped polarity); runs/ir_maps.rst
+gives both rails at both polarities. The package and bump drop above M9 is yours to add.
 
 .. list-table::
    :header-rows: 1
@@ -197,24 +196,24 @@ at both polarities. The package and bump drop above M9 is yours to add.
    * - core_clk
      - 740.7 ps
      - north, at the die's middle (x = 175 um)
-     - 271.8 / 172.8 ps
+     - 248.4 / 166.1 ps
      - setup uncertainty 22 ps, hold 8 ps
    * - fabric_clk
      - 666.6 ps
      - north, 20 um west of core_clk (x = 154.956 um)
-     - 150.5 / 94.8 ps
+     - 151.2 / 103.5 ps
      - through bus only
    * - reg_clk
      - 10 ns
      - north
-     - 61.8 / 37.9 ps
+     - 61.5 / 37.7 ps
      - register port
 
 The insertion figures are the mean clock arrival at each clock's port
-registers in the three-lane block's release 1.3 sign-off run (layout H6),
+registers in the three-lane block's release 1.4 sign-off run (layout H7),
 which the port budgets count from. The clock gates of release 1.3 put one
-level in front of most core_clk registers, so the mean over all registers
-rose to 292.3 ps at SS.
+level in front of most core_clk registers, and the mean over all registers
+is 269.4 ps at SS on H7 (292.3 ps on release 1.3's H6).
 
 The other north pins stand either side of the center column's middle. The
 three clocks are asynchronous to each other. Port budgets count from the
@@ -484,8 +483,8 @@ Power
 Sign-off computes the power at TT over the power-virus window of the
 testbench workload, and adds to each SRAM instance the estimate that the
 limits give for its macro. The table splits that power into the clock tree,
-the SRAMs and the rest, as ``make power-split`` gave it in the release 1.3
-run (layout H6, 149.2 mW, the same as sign-off's power check). The
+the SRAMs and the rest, as ``make power-split`` gave it in the release 1.4
+run (layout H7, 146.7 mW, the same as sign-off's power check). The
 clock tree is every buffer and clock gate of the core_clk tree as traced
 from its pin, together with the buffers of the fabric_clk and reg_clk trees
 and any other clock gate. The flops' own clock pins count in the rest.
@@ -499,24 +498,24 @@ and any other clock gate. The flops' own clock pins count in the rest.
      - At 1.25 times (mW)
      - Share
    * - Clock tree
-     - 1,559
-     - 16.2
-     - 20.3
-     - 10.9%
+     - 871
+     - 13.1
+     - 16.4
+     - 9.0%
    * - SRAMs (estimate)
      - 13
      - 44.6
      - 55.7
-     - 29.9%
+     - 30.4%
    * - Rest
-     - 228,560
-     - 88.4
-     - 110.5
-     - 59.2%
+     - 226,926
+     - 89.0
+     - 111.3
+     - 60.7%
    * - Total
-     - 230,132
-     - 149.2
-     - 186.5
+     - 227,810
+     - 146.7
+     - 183.4
      - 100%
 
 The SRAM row is an estimate. Of its 44.6 mW, 28.6 mW is the limits'
@@ -579,8 +578,7 @@ takes one path every 144 core_clk cycles against 192.
    * - Core
      - 395.604 x 144.72 um, from (2.16, 2.16) um
    * - Utilization
-     - 54.8% at the floorplan, 58.3% placed (108,024 cells in the core rows)
-       (layout J5)
+     - 54.8% at the floorplan, 58.6% at the placement stage (layout J6)
    * - Pins
      - as the three-lane block, the bus band 5.4 um higher (y = 56.70 to
        92.88 um), fabric_clk and fabric_rst_n on the north edge at
@@ -605,29 +603,29 @@ and swaps it. Both polarities are signed off.
      - Insertion at the port registers, SS / FF
      - Port register skew, SS / FF (limit)
    * - core_clk
-     - 289.2 / 185.7 ps
-     - 19.0 / 15.6 ps (37.0 ps)
+     - 283.3 / 184.5 ps
+     - 11.2 / 8.6 ps (37.0 ps)
    * - fabric_clk
-     - 164.5 / 112.6 ps
-     - 3.1 / 4.3 ps (33.3 ps)
+     - 178.6 / 120.3 ps
+     - 3.5 / 4.1 ps (33.3 ps)
    * - reg_clk
-     - 62.2 / 38.0 ps
-     - 0.9 / 0.8 ps (500 ps)
+     - 61.6 / 37.8 ps
+     - 0.8 / 0.8 ps (500 ps)
 
-The figures here come from the derivative's release 1.3 sign-off run on
-layout J5, in a clean clone of 6d10fd1 (``make synth layout views`` and
-then the rest of ``make signoff``'s recipe, see doc/release_1.3.rst). Its
-hold margin at the fast corner is +5.8 ps, above the 5 ps that the flow
+The figures here come from the derivative's release 1.4 sign-off run on
+layout J6, in a clean clone of 483dac1 (``make synth layout views`` and
+then the rest of ``make signoff``'s recipe, see doc/release_1.4.rst). Its
+hold margin at the fast corner is +5.3 ps, above the 5 ps that the flow
 keeps for the chip's top, where hold reads 4 to 6 ps worse than in the
 block alone. The core skew over every core_clk register and SRAM clock pin
-is 45.0 ps at SS and 43.8 ps at FF.
+is 43.6 ps at SS and 41.3 ps at FF.
 
-The static drop of the derivative at the power-virus power (186.9 mW) is
-0.98% on VDD and 1.00% on VSS at the home polarity and 1.06% and 1.05% at the
-swapped one, and the worst clock cell loses 1.21% and 1.25% (runs/ir_maps.rst).
-The power splits into the clock tree (1,248 instances, 18.6 mW, 23.3 mW at 1.25
+The static drop of the derivative at the power-virus power (187.3 mW) is
+0.96% on VDD and 1.01% on VSS at the home polarity and 1.05% and 1.03% at the
+swapped one, and the worst clock cell loses 1.20% and 1.27% (runs/ir_maps.rst).
+The power splits into the clock tree (1,177 instances, 18.3 mW, 22.9 mW at 1.25
 times), the SRAMs (55.4 mW, 69.3 mW, an estimate, of which 36.1 mW is the
-limits' per-SRAM estimate) and the rest (112.9 mW, 141.1 mW).
+limits' per-SRAM estimate) and the rest (113.6 mW, 142.0 mW).
 
 Scan chain lengths at four lanes are in the scan table above (layout Q1, whose
 chain lengths Q5 and G2 keep).

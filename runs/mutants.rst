@@ -11,7 +11,7 @@ went from 26 of 30 and 18 of 20 to 28 of 30 and 18 of 20.
 The four that survive were each run against all ten bench runs with no
 failure. No port-visible behaviour can expose them, for these reasons:
 
-3: rtl/ps_sram_64x256.sv:52, '~hold' stuck at 1 in a path bank's output-register gate
+3: rtl/ps_sram_64x256.sv:53, '~hold' stuck at 1 in a path bank's output-register gate
    While hold is high the macro is not accessed, so the mutant only loads the
    pending read's word during the stall instead of on the first edge after
    it, and from that edge on both versions hold the same word. No register
@@ -21,7 +21,7 @@ failure. No port-visible behaviour can expose them, for these reasons:
    correlation captures its word only at its capture word, after the load
    edge.
 
-22: rtl/ps_sram_128x64.sv:43, staging read_pending reset value stuck at 1
+22: rtl/ps_sram_128x64.sv:44, staging read_pending reset value stuck at 1
    The staging output register then reloads the macro's last read word on
    each reset edge and on the first edge after the reset. Every word that the
    bridge uses comes from a read issued in the same run (lane phases 5 and 1)
