@@ -60,7 +60,9 @@ Sign-off
   worst clock cell 1.27% of 1,122, core skew 43.6 / 41.3 ps, SLVT 15.55%,
   115,459 placed cells, 187.3 mW, row timing lead 114.7 ps and lag
   119.2 ps, scan shift through all 32 chains. Its record is in
-  runs/signoff.csv (41017ae).
+  runs/signoff.csv (41017ae). ``signoff run --release -j 8`` on the same
+  build with the record committed (41017ae) ended SIGNOFF PASS, 29 passed,
+  the record's 20 figures matched, in 44 minutes.
 
 runs/register_port.rst compares H7 and J6 with H6 and J5 and holds excerpts
 of the runs. CI (``.ci/run`` in a clean clone of 41017ae, which holds both

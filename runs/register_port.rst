@@ -263,6 +263,20 @@ J6's worst setup path (+8.0 ps) runs inside lane 0's correlation, from a
 factor register to a multiplier's product register. J5's was a normals_data
 input path at +13.4 ps.
 
+``signoff run signoff/path_stepper_lanes4.toml --release -j 8`` on the same
+build, with both records committed (41017ae), in 44 minutes, after the
+three-lane release run had ended:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 476 s
+   PASS  power        5 of 5 items passed, 1618 s
+   PASS  ir           2 of 2 items passed, 2172 s
+   PASS  mutants      2 of 2 items passed, 2632 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS path_stepper_lanes4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Sign-off's mutant check at three lanes caught 28 of 30 (1 set aside) and 18
 of 20 in the control draw, and listed survivors 3, 23, 94 and 101: the four
 of runs/mutants.rst, with 3 and 23 (22 there) one line lower in the SRAM
