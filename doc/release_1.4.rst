@@ -64,16 +64,29 @@ Sign-off
   build with the record committed (41017ae) ended SIGNOFF PASS, 29 passed,
   the record's 20 figures matched, in 44 minutes.
 
+Both layouts were built again in a clean checkout of 54fe758 by ``make
+synth layout views`` at each level, and gave the same netlists and final
+DEFs by sha256 (d3415c56... and 2a4404c5...). ``make ordinary-power`` on
+them, which runs sign-off's power check on the bench's random run, gave
+63.9 mW at three lanes (clock network 11.7 mW; H6 66.4 mW) and 83.2 mW at
+four (clock network 16.5 mW; J5 83.0 mW), against release 1.2's 70.6 and
+92.9 mW.
+
 runs/register_port.rst compares H7 and J6 with H6 and J5 and holds excerpts
 of the runs. CI (``.ci/run`` in a clean clone of 41017ae, which holds both
 records and the new bench, with an empty HOME) passed 39 of 39 steps in 32
-minutes, beside the three-lane ``--release`` run.
+minutes, beside the three-lane ``--release`` run. CI in a clean clone of
+54fe758, with an empty HOME and beside the rebuild's synthesis runs, passed
+39 of 39 steps in 28 minutes.
 
 Not checked
 -----------
 
-- ``make ordinary-power`` was not run on H7 and J6, so the random-run power
-  of release 1.3 (H6 and J5) is the last measured.
+- ``make equiv-release`` was not run. It compares the netlist with release
+  1.2's RTL, whose register port also raises its request in PORT_ACK, so
+  since 483dac1 the two differ there by design and the check can't pass as
+  it stands. No formal comparison with an earlier release's RTL was made
+  for release 1.4.
 - Everything listed as not checked in release 1.3's notes.
 
 Known weaknesses

@@ -301,4 +301,4 @@ Records
 - `Release 1.2 runs <signoff_1.2.rst>`_: both levels' sign-off runs for release 1.2, the failed first three-lane run, and the release runs.
 - `Release 1.3 runs <signoff_1.3.rst>`_: both levels' sign-off and release runs for release 1.3, on layouts H6 and J5.
 - `Clock gating <clock_gating.rst>`_: runs H1 to H6 and J1 to J5 against F3 and G2, the gating report, power before and after, the sign-off of both levels (H6, J5) and the four-lane setup miss of J4 with its cause.
-- `Register port mend <register_port.rst>`_: the register port bench before and after the mend, layouts H7 and J6 against H6 and J5, and the release 1.4 sign-off runs.
+- `Register port mend <register_port.rst>`_: the register port bench before and after the mend, layouts H7 and J6 against H6 and J5, the release 1.4 sign-off runs, and the rebuild of both layouts with their random-run power.

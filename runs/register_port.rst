@@ -152,6 +152,11 @@ Neither layout needed the hold ECO stage (worst hold at FF alone 6.4 and
      - 13.1 mW
      - 18.6 mW
      - 18.3 mW
+   * - Random-run power at TT, of which clock network
+     - 66.4 mW, 14.4 mW
+     - 63.9 mW, 11.7 mW
+     - 83.0 mW, 16.6 mW
+     - 83.2 mW, 16.5 mW
 
 H7's tree builder made 689 buffers on core_clk's root net, and the
 clock-buffer check traced 827 core clock cells against H6's 1,502. The
@@ -292,10 +297,34 @@ early. It began about 3 minutes before the three-lane sign-off run ended and
 ran beside that run's swapped-polarity IR check and own checks for the 22
 minutes after. No check failed or ran short of memory.
 
+Rebuild and random-run power
+----------------------------
+
+In a clean checkout of 54fe758, ``make synth layout views`` at each level
+(the router on 8 threads) gave the same synthesized netlists (f48754c1...,
+cc26b926...) and the same final DEFs (d3415c56..., 2a4404c5...) by sha256
+as the record runs. ``make ordinary-power`` then ran sign-off's power check
+on the bench's random run (seed 1), on 8 sign-off jobs at three lanes and 4
+at four, side by side:
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed, 623 s
+   power_mw                 63.89729146349161
+   clock_power_mw           11.667374209515913
+   workload_ns              74405.363
+
+   PASS  power        5 of 5 items passed, 805 s
+   power_mw                 83.22086524884467
+   clock_power_mw           16.479011210201122
+   workload_ns              74445.323
+
+The random-run power is measured, not judged: it has no limit. J6's is
+0.25 mW above J5's and 9.7 mW below release 1.2's G2.
+
 Not run
 -------
 
-- ``make ordinary-power`` (power on the bench's random run) on H7 and J6:
-  the release 1.3 figures (66.4 and 83.0 mW, on H6 and J5) are the last
-  measured.
-- ``make equiv-release``, as in release 1.3.
+- ``make equiv-release``. It compares the netlist with release 1.2's RTL,
+  whose register port raises its request in PORT_ACK as well, so since
+  483dac1 the two differ there by design.
